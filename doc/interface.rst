@@ -91,7 +91,7 @@ Top-level ports
    * - ``test_mode``
      - in
      - 
-     - Holds clock gates open, 0 in functional mode
+     - Holds clock gates open and passes ``reg_rst_n`` around its synchronizer, 0 in functional mode
    * - ``scan_in[8:0]``, ``scan_out[8:0]``
      - in, out
      - 
@@ -294,7 +294,10 @@ The partitions can leave reset one cycle apart from the top, which is harmless
 because each partition takes its slot parity from the top (``seq_slot``).
 
 The register domain enters reset at once and leaves it through a two-stage
-synchronizer on ``reg_clk``.
+synchronizer on ``reg_clk``. With ``test_mode`` at 1 the synchronizer is
+bypassed and ``reg_rst_n`` drives the register domain directly, so that
+shifting chain 8, which holds the synchronizer, never resets the flip-flops
+behind it. Hold ``reg_rst_n`` high during scan shift.
 
 Outcomes where requests meet
 ----------------------------

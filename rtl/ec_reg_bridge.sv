@@ -3,6 +3,7 @@
 module ec_reg_bridge (
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        test_mode,
 
   input  logic        reg_req,
   input  logic        reg_write,
@@ -32,6 +33,7 @@ module ec_reg_bridge (
   mythen_reset_sync u_reset_sync (
     .clk       (reg_clk),
     .rst_n     (reg_rst_n),
+    .test_mode (test_mode),
     .rst_sync_n(rst_n)
   );
 

@@ -217,6 +217,7 @@ module mythen_ec
   ec_reg_bridge u_reg_bridge (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
+    .test_mode  (test_mode),
     .reg_req    (reg_req),
     .reg_write  (reg_write),
     .reg_addr   (reg_addr),

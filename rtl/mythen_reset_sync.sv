@@ -3,6 +3,7 @@
 module mythen_reset_sync (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic rst_sync_n
 );
 
@@ -19,6 +20,8 @@ module mythen_reset_sync (
     end
   end
 
-  assign rst_sync_n = stage2;
+  // Pass the reset pin straight through in test mode, so that shifting the
+  // synchronizer's own flip-flops never resets the flip-flops behind it
+  assign rst_sync_n = test_mode ? rst_n : stage2;
 
 endmodule

@@ -2,19 +2,24 @@
 
 BLOCK ?= mythen_leg
 NUM_THREADS ?= 4
+ROUTE_FROM = $(if $(filter trial,$(BLOCK)),$(OUT)/3_place.odb,$(OUT)/5_1_grt.odb)
 OUT := build/$(BLOCK)
 LOGS := $(OUT)/logs
 HASHES := $(OUT)/inputs
 
 export BLOCK NUM_THREADS
 
-.PHONY: synth floorplan place congestion route image trial clean-block FORCE
+.PHONY: synth floorplan place cts grt congestion route final gds image trial clean-block FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
 place: $(OUT)/3_place.odb
 congestion: $(OUT)/reports/congestion.rpt
+cts: $(OUT)/4_cts.odb
+grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+final: $(OUT)/6_final.odb
+gds: $(OUT)/6_final.gds
 image: $(OUT)/3_place.png
 
 # Route one turned SRAM alone, to prove its pin access
@@ -35,7 +40,11 @@ $(HASHES)/%.txt: FORCE
 $(HASHES)/floorplan.txt: $(OUT)/1_synth.v
 $(HASHES)/place.txt: $(OUT)/2_floorplan.odb
 $(HASHES)/congestion.txt: $(OUT)/3_place.odb
-$(HASHES)/route.txt: $(OUT)/3_place.odb
+$(HASHES)/cts.txt: $(OUT)/3_place.odb
+$(HASHES)/grt.txt: $(OUT)/4_cts.odb
+$(HASHES)/route.txt: $(ROUTE_FROM)
+$(HASHES)/final.txt: $(OUT)/5_route.odb
+$(HASHES)/gds.txt: $(OUT)/6_final.odb
 
 # Run one stage with its log in $(LOGS)
 define run_stage
@@ -61,8 +70,20 @@ $(OUT)/3_place.odb: $(HASHES)/place.txt
 $(OUT)/reports/congestion.rpt: $(HASHES)/congestion.txt
 	$(call run_stage,congestion,xvfb-run -a openroad -no_init -gui -no_splash -exit -threads $(NUM_THREADS) flow/lib/congestion.tcl)
 
+$(OUT)/4_cts.odb: $(HASHES)/cts.txt
+	$(call run_stage,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+
+$(OUT)/5_1_grt.odb: $(HASHES)/grt.txt
+	$(call run_stage,5_1_grt,$(OPENROAD) flow/lib/grt.tcl)
+
 $(OUT)/5_route.odb: $(HASHES)/route.txt
 	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+$(OUT)/6_final.odb: $(HASHES)/final.txt
+	$(call run_stage,6_final,$(OPENROAD) flow/lib/final.tcl)
+
+$(OUT)/6_final.gds: $(HASHES)/gds.txt
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/lib/gds.py $(BLOCK))
 
 # Picture of the placed block, drawn by the GUI on a virtual display
 $(OUT)/3_place.png: $(OUT)/3_place.odb
@@ -96,3 +117,6 @@ bench-lanes16:
 	@echo "bench-lanes16: running the bench at 16 lanes"
 	signoff run signoff/mythen_ec_lanes16.toml --only lock,design,bench -j $(NUM_THREADS) --out $(LANES16)/signoff
 include ci.mk
+include flow/checks.mk
+include flow/sim.mk
+include flow/signoff.mk

@@ -15,6 +15,36 @@ sdc = ["constraints/mythen_ec/func.sdc"]
 name = "shift"
 sdc = ["constraints/mythen_ec/shift.sdc"]
 
+# The chip grid feeds the TopMetal2 straps at both die edges only: VDD straps at
+# y = 40.32 + 60.48 k um and VSS straps at y = 10.08 + 60.48 k um, k = 0 to 20
+[power]
+sources.VDD = [
+  ["TopMetal2", 5.0, 40.32], ["TopMetal2", 3187.0, 40.32], ["TopMetal2", 5.0, 100.80], ["TopMetal2", 3187.0, 100.80],
+  ["TopMetal2", 5.0, 161.28], ["TopMetal2", 3187.0, 161.28], ["TopMetal2", 5.0, 221.76], ["TopMetal2", 3187.0, 221.76],
+  ["TopMetal2", 5.0, 282.24], ["TopMetal2", 3187.0, 282.24], ["TopMetal2", 5.0, 342.72], ["TopMetal2", 3187.0, 342.72],
+  ["TopMetal2", 5.0, 403.20], ["TopMetal2", 3187.0, 403.20], ["TopMetal2", 5.0, 463.68], ["TopMetal2", 3187.0, 463.68],
+  ["TopMetal2", 5.0, 524.16], ["TopMetal2", 3187.0, 524.16], ["TopMetal2", 5.0, 584.64], ["TopMetal2", 3187.0, 584.64],
+  ["TopMetal2", 5.0, 645.12], ["TopMetal2", 3187.0, 645.12], ["TopMetal2", 5.0, 705.60], ["TopMetal2", 3187.0, 705.60],
+  ["TopMetal2", 5.0, 766.08], ["TopMetal2", 3187.0, 766.08], ["TopMetal2", 5.0, 826.56], ["TopMetal2", 3187.0, 826.56],
+  ["TopMetal2", 5.0, 887.04], ["TopMetal2", 3187.0, 887.04], ["TopMetal2", 5.0, 947.52], ["TopMetal2", 3187.0, 947.52],
+  ["TopMetal2", 5.0, 1008.00], ["TopMetal2", 3187.0, 1008.00], ["TopMetal2", 5.0, 1068.48], ["TopMetal2", 3187.0, 1068.48],
+  ["TopMetal2", 5.0, 1128.96], ["TopMetal2", 3187.0, 1128.96], ["TopMetal2", 5.0, 1189.44], ["TopMetal2", 3187.0, 1189.44],
+  ["TopMetal2", 5.0, 1249.92], ["TopMetal2", 3187.0, 1249.92],
+]
+sources.VSS = [
+  ["TopMetal2", 5.0, 10.08], ["TopMetal2", 3187.0, 10.08], ["TopMetal2", 5.0, 70.56], ["TopMetal2", 3187.0, 70.56],
+  ["TopMetal2", 5.0, 131.04], ["TopMetal2", 3187.0, 131.04], ["TopMetal2", 5.0, 191.52], ["TopMetal2", 3187.0, 191.52],
+  ["TopMetal2", 5.0, 252.00], ["TopMetal2", 3187.0, 252.00], ["TopMetal2", 5.0, 312.48], ["TopMetal2", 3187.0, 312.48],
+  ["TopMetal2", 5.0, 372.96], ["TopMetal2", 3187.0, 372.96], ["TopMetal2", 5.0, 433.44], ["TopMetal2", 3187.0, 433.44],
+  ["TopMetal2", 5.0, 493.92], ["TopMetal2", 3187.0, 493.92], ["TopMetal2", 5.0, 554.40], ["TopMetal2", 3187.0, 554.40],
+  ["TopMetal2", 5.0, 614.88], ["TopMetal2", 3187.0, 614.88], ["TopMetal2", 5.0, 675.36], ["TopMetal2", 3187.0, 675.36],
+  ["TopMetal2", 5.0, 735.84], ["TopMetal2", 3187.0, 735.84], ["TopMetal2", 5.0, 796.32], ["TopMetal2", 3187.0, 796.32],
+  ["TopMetal2", 5.0, 856.80], ["TopMetal2", 3187.0, 856.80], ["TopMetal2", 5.0, 917.28], ["TopMetal2", 3187.0, 917.28],
+  ["TopMetal2", 5.0, 977.76], ["TopMetal2", 3187.0, 977.76], ["TopMetal2", 5.0, 1038.24], ["TopMetal2", 3187.0, 1038.24],
+  ["TopMetal2", 5.0, 1098.72], ["TopMetal2", 3187.0, 1098.72], ["TopMetal2", 5.0, 1159.20], ["TopMetal2", 3187.0, 1159.20],
+  ["TopMetal2", 5.0, 1219.68], ["TopMetal2", 3187.0, 1219.68],
+]
+
 [[macro]]
 name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 

@@ -9,11 +9,14 @@ set_thread_count $::env(NUM_THREADS)
 
 # Read the physical views
 proc read_lefs {} {
-  global kit synth
+  global kit synth partition
   read_lef $kit(tech_lef)
   read_lef $kit(cell_lef)
   foreach macro $synth(macros) {
     read_lef $kit(platform)/lef/$macro.lef
+  }
+  if {[array exists partition]} {
+    read_lef $partition(lef)
   }
 }
 
@@ -43,12 +46,15 @@ proc macro_library {file} {
 
 # Read Liberty for every corner
 proc read_libraries {} {
-  global kit synth
+  global kit synth partition
   define_corners {*}$kit(corners)
   foreach corner $kit(corners) {
     read_liberty -corner $corner $kit(cell_lib,$corner)
     foreach macro $synth(macros) {
       read_liberty -corner $corner [macro_library $kit(platform)/lib/${macro}_$kit(macro_lib,$corner).lib]
+    }
+    if {[array exists partition]} {
+      read_liberty -corner $corner $partition(lib,$corner)
     }
   }
 }
@@ -84,9 +90,11 @@ proc set_routing {} {
 }
 
 # Report setup slack at the slow corner from placement parasitics
-proc report_slack {stage} {
+proc report_slack {stage {parasitics placement}} {
   global output
-  estimate_parasitics -placement
+  if {$parasitics ne "current"} {
+    estimate_parasitics -$parasitics
+  }
   set scene [sta::find_scene slow]
   set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
   set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]
@@ -297,4 +305,44 @@ proc anchor {name x y width members} {
     incr left [$master getWidth]
   }
   puts [format "floorplan: %s holds %d registers from %.2f %.2f" $name [llength $members] $x $y]
+}
+
+# Report hold slack at both corners
+proc report_hold {stage} {
+  global output kit
+  foreach corner $kit(corners) {
+    set scene [sta::find_scene $corner]
+    set wns [sta::time_sta_ui [sta::worst_slack_scene $scene min]]
+    set tns [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene min]]
+    puts [format "%s: %s corner hold WNS %.3f ns, TNS %.3f ns" $stage $corner $wns $tns]
+  }
+  report_checks -path_delay min -group_path_count 5 -fields {fanout capacitance slew} -digits 3 > $output/reports/${stage}_hold.rpt
+}
+
+# Report the spread of register clock arrivals and each macro's clock pin against their mean
+proc report_clock_arrivals {stage} {
+  foreach clock [all_clocks] {
+    lassign [::clock_arrival::measure [get_name $clock]] name pins means
+    dict for {corner mean} $means {
+      set times {}
+      dict for {pin corners} $pins {
+        if {[dict exists $corners $corner]} { lappend times [dict get $corners $corner] }
+      }
+      puts [format "%s: %s %s registers %d, clock arrival %.3f to %.3f ns, mean %.3f ns" $stage $name $corner \
+        [llength $times] [sta::time_sta_ui [tcl::mathfunc::min {*}$times]] \
+        [sta::time_sta_ui [tcl::mathfunc::max {*}$times]] [sta::time_sta_ui $mean]]
+      foreach inst [macro_instances] {
+        foreach iterm [$inst getITerms] {
+          if {[[$iterm getMTerm] getName] ni {A_CLK core_clk reg_clk}} continue
+          set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+          if {$pin eq ""} continue
+          set found [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+          if {[dict exists $found $name $corner]} {
+            puts [format "%s: %s %s %s at %.3f ns, %+.3f ns from the mean" $stage $name $corner [get_full_name $pin] \
+              [sta::time_sta_ui [dict get $found $name $corner]] [sta::time_sta_ui [expr {[dict get $found $name $corner] - $mean}]]]
+          }
+        }
+      }
+    }
+  }
 }

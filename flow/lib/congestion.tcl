@@ -1,7 +1,7 @@
 # Global routing congestion probe
 
 source flow/lib/common.tcl
-open_stage 3_place
+open_stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 set_routing
 
 # Route globally and keep going past overflow, so that the report shows where it is

@@ -11,22 +11,31 @@ set stage_files {
   floorplan {flow/lib/floorplan.tcl flow/lib/pdn.tcl build/BLOCK/1_synth.v}
   place {flow/lib/place.tcl flow/lib/scan.tcl build/BLOCK/2_floorplan.odb}
   congestion {flow/lib/congestion.tcl build/BLOCK/3_place.odb}
-  route {flow/lib/route.tcl build/BLOCK/3_place.odb}
+  cts {flow/lib/cts.tcl build/BLOCK/3_place.odb}
+  grt {flow/lib/grt.tcl build/BLOCK/4_cts.odb}
+  route {flow/lib/route.tcl build/BLOCK/ROUTE_FROM.odb}
+  final {flow/lib/final.tcl build/BLOCK/5_route.odb}
+  gds {flow/lib/gds.py build/BLOCK/6_final.odb}
   views {flow/lib/views.tcl}
 }
 set stage_settings {
   synth {synth partition}
   floorplan {flow floorplan pdn partition}
-  place {flow place partition}
+  place {flow place route partition}
   congestion {flow place route}
-  route {flow place route partition}
+  cts {flow place route cts partition}
+  grt {flow place route cts partition}
+  route {flow place route droute partition}
+  final {flow route partition}
+  gds {flow partition}
   views {flow}
 }
 set tools {synth {yosys -V} floorplan {openroad -version} place {openroad -version}
-  congestion {openroad -version} route {openroad -version} views {openroad -version}}
+  congestion {openroad -version} cts {openroad -version} grt {openroad -version}
+  route {openroad -version} final {openroad -version} gds {klayout -v} views {openroad -version}}
 
 # Collect the files
-set files [list flow/lib/kit.tcl flow/lib/inputs.tcl]
+set files [list flow/lib/kit.tcl]
 if {$stage eq "synth"} {
   lappend files {*}$synth(rtl) $kit(cell_lib,slow)
   foreach macro $synth(macros) {
@@ -49,12 +58,16 @@ if {$stage eq "synth"} {
     }
   }
 }
+set route_from [expr {$block eq "trial" ? "3_place" : "5_1_grt"}]
 foreach file [dict get $stage_files $stage] {
-  lappend files [string map [list BLOCK $block] $file]
+  lappend files [string map [list BLOCK $block ROUTE_FROM $route_from] $file]
 }
 
 # Add the database that the views are written from, and the synthesis script of a level
 # that has its own
+if {$stage eq "gds" && [array exists partition]} {
+  lappend files build/$partition(cell)/6_final.gds
+}
 if {$stage eq "views"} {
   lappend files $::env(VIEW_SOURCE)
 }

@@ -1,13 +1,40 @@
-# Routing stage
+# Detailed routing stage
 
 source flow/lib/common.tcl
-open_stage 3_place
-set_routing
+if {$block eq "trial"} {
+  open_stage 3_place
+  set_routing
+  global_route -congestion_report_file $output/reports/5_route_congestion.rpt -verbose
+} else {
+  set ::clock_tree_built 1
+  open_stage 5_1_grt
+  set_propagated_clock [all_clocks]
+  set_routing
+}
 
-global_route -congestion_report_file $output/reports/5_route_congestion.rpt -verbose
+# Fill the rows ahead of routing
+# Plain fill cells only, since the decap cells break Metal1 spacing in the kit's deck.
+if {[info exists route(fill_cells)]} {
+  filler_placement $route(fill_cells)
+  global_connect
+}
 
 # Route and count the checker's markers
-detailed_route -output_drc $output/reports/5_route_drc.rpt -verbose 1
+set_routing_layers -signal $route(signal_layers) -clock $route(clock_layers)
+detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $droute(iterations) -verbose 1
+
+# Repair antennas with diodes and route the touched nets again, a few rounds at most
+# The global router's own repair stops on the overflow over the SRAM pair, so the
+# repair runs on the detailed routes.
+for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
+  remove_fillers
+  repair_antennas -iterations 1 -ratio_margin 20
+  detailed_placement
+  filler_placement $route(fill_cells)
+  global_connect
+  detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $droute(iterations) -verbose 1
+}
+check_antennas -report_file $output/reports/5_route_antenna.rpt
 set violations [detailed_route_num_drvs]
 puts "5_route: $violations detailed routing violations"
 

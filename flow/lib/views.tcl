@@ -70,5 +70,13 @@ if {$stage >= 5} {
   estimate_parasitics -placement
 }
 
+# Record the mean clock arrival at the registers, which the top's tree allows for
+if {$stage >= 4} {
+  set handle [open $views/${block}_$view.latency w]
+  puts $handle [format %.4f [mean_clock_arrival core_clk]]
+  close $handle
+  puts "views: mean clock arrival [format %.3f [mean_clock_arrival core_clk]] ns"
+}
+
 write_timing_model -library_name ${block}_$view -cell_name $block $views/${block}_$view.lib
 puts "views: wrote $views/${block}_$view.lib"

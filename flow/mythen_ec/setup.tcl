@@ -29,6 +29,10 @@ set partition(cell) mythen_leg
 set partition(lef) build/mythen_leg/views/mythen_leg.lef
 foreach corner {slow fast} {
   set partition(lib,$corner) build/mythen_leg/views/mythen_leg_$corner.lib
+  set latency build/mythen_leg/views/mythen_leg_$corner.latency
+  if {[file exists $latency]} {
+    set partition(insertion_$corner) [string trim [read [set handle [open $latency]]][close $handle]]
+  }
 }
 
 # Floorplan
@@ -81,11 +85,21 @@ set pdn(top_spacing) 20.24
 
 # Placement
 set place(density) 0.50
-set place(max_inflation) 1.5
 set place(padding) 0
 set place(routing_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 
+# Clock tree
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(setup_margin) 0.05
+set cts(hold_margin) 0.05
+
 # Routing
+set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set route(signal_layers) Metal2-TopMetal1
 set route(clock_layers) Metal2-TopMetal1
 set route(top_layer) TopMetal1
+set droute(iterations) 64

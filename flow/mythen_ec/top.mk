@@ -5,11 +5,11 @@ TOP_LOGS := $(TOP_OUT)/logs
 TOP_HASHES := $(TOP_OUT)/inputs
 LEG_OUT := build/mythen_leg
 LEG_VIEWS := $(LEG_OUT)/views
-LEG_VIEW_SOURCE ?= $(LEG_OUT)/3_place.odb
+LEG_VIEW_SOURCE ?= $(LEG_OUT)/6_final.odb
 TOP_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS)
 VIEW_RUN := BLOCK=mythen_leg NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(LEG_VIEW_SOURCE)
 
-.PHONY: views top-synth top-floorplan top-place top-image top-early
+.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-image top-early
 
 LEG_VIEW_FILES := $(LEG_VIEWS)/mythen_leg.lef $(foreach corner,slow typ fast,$(LEG_VIEWS)/mythen_leg_$(corner).lib)
 
@@ -17,6 +17,11 @@ views: $(LEG_VIEW_FILES)
 top-synth: $(TOP_OUT)/1_synth.v
 top-floorplan: $(TOP_OUT)/2_floorplan.odb
 top-place: $(TOP_OUT)/3_place.odb
+top-cts: $(TOP_OUT)/4_cts.odb
+top-grt: $(TOP_OUT)/5_1_grt.odb
+top-route: $(TOP_OUT)/5_route.odb
+top-final: $(TOP_OUT)/6_final.odb
+top-gds: $(TOP_OUT)/6_final.gds
 top-image: $(TOP_OUT)/3_place.png
 
 # Record what the views and each top stage read, as for the partition's stages
@@ -29,6 +34,11 @@ $(TOP_HASHES)/%.txt: FORCE
 $(TOP_HASHES)/synth.txt: $(LEG_VIEW_FILES)
 $(TOP_HASHES)/floorplan.txt: $(TOP_OUT)/1_synth.v $(LEG_VIEW_FILES)
 $(TOP_HASHES)/place.txt: $(TOP_OUT)/2_floorplan.odb
+$(TOP_HASHES)/cts.txt: $(TOP_OUT)/3_place.odb
+$(TOP_HASHES)/grt.txt: $(TOP_OUT)/4_cts.odb
+$(TOP_HASHES)/route.txt: $(TOP_OUT)/5_1_grt.odb
+$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/gds.txt: $(TOP_OUT)/6_final.odb $(LEG_OUT)/6_final.gds
 
 # Write the partition's abstract and one timing view a corner, each in a session of its own
 $(LEG_VIEWS)/mythen_leg.lef: $(LEG_OUT)/inputs/views.txt
@@ -52,6 +62,27 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_HASHES)/floorplan.txt
 $(TOP_OUT)/3_place.odb: $(TOP_HASHES)/place.txt
 	$(TOP_RUN) $(OPENROAD) flow/mythen_ec/top_place.tcl > $(TOP_LOGS)/3_place.log 2>&1
 	@grep -h "^3_global_place:\|^3_place:\|^utilization\|^group" $(TOP_LOGS)/3_place.log
+
+# Take the top from the clock tree to its layout with the partition's stages
+$(TOP_OUT)/4_cts.odb: $(TOP_HASHES)/cts.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1
+	@grep -h "^4_cts" $(TOP_LOGS)/4_cts.log
+
+$(TOP_OUT)/5_1_grt.odb: $(TOP_HASHES)/grt.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
+	@grep -h "^5_1_grt\|^\[INFO GRT-0096\]" $(TOP_LOGS)/5_1_grt.log
+
+$(TOP_OUT)/5_route.odb: $(TOP_HASHES)/route.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/route.tcl > $(TOP_LOGS)/5_route.log 2>&1
+	@grep -h "^5_route" $(TOP_LOGS)/5_route.log
+
+$(TOP_OUT)/6_final.odb: $(TOP_HASHES)/final.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/final.tcl > $(TOP_LOGS)/6_final.log 2>&1
+	@grep -h "^6_final" $(TOP_LOGS)/6_final.log
+
+$(TOP_OUT)/6_final.gds: $(TOP_HASHES)/gds.txt
+	$(TOP_RUN) $(PYTHON_EXE) flow/lib/gds.py mythen_ec > $(TOP_LOGS)/6_gds.log 2>&1
+	@grep -h "^gds:" $(TOP_LOGS)/6_gds.log
 
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb
 	$(TOP_RUN) STAGE=3_place xvfb-run -a openroad -no_init -gui -no_splash -exit flow/lib/image.tcl > $(TOP_LOGS)/3_place_image.log 2>&1

@@ -2,30 +2,6 @@
 
 source flow/lib/common.tcl
 
-# Read the kit and the partition's abstract
-proc read_top_lefs {} {
-  global partition
-  read_lefs
-  read_lef $partition(lef)
-}
-
-# Read Liberty for every corner, with the partition's timing views
-proc read_top_libraries {} {
-  global kit partition
-  read_libraries
-  foreach corner $kit(corners) {
-    read_liberty -corner $corner $partition(lib,$corner)
-  }
-}
-
-# Open the database that an earlier stage wrote
-proc open_top_stage {name} {
-  global output
-  read_top_libraries
-  read_db $output/$name.odb
-  read_timing
-}
-
 # Report the worst setup path of one group of top-level paths at the slow corner
 proc report_group {name args} {
   global output

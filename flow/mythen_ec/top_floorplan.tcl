@@ -3,8 +3,8 @@
 source flow/mythen_ec/top.tcl
 
 # Read the netlist with the partition's views
-read_top_lefs
-read_top_libraries
+read_lefs
+read_libraries
 read_verilog $output/1_synth.v
 link_design $synth(top)
 read_timing

@@ -1,7 +1,7 @@
 # Top placement stage
 
 source flow/mythen_ec/top.tcl
-open_top_stage 2_floorplan
+open_stage 2_floorplan
 set_dont_use $kit(dont_use)
 set_routing
 
@@ -9,11 +9,13 @@ set_routing
 buffer_ports -buffer_cell sg13g2_buf_2
 
 # Spread the cells
-# Cap the routability inflation: uncapped, it grew the cells by 136% in a strip that is
-# about 27% full and the placer diverged (GPL-0305).
-global_placement -density $place(density) -timing_driven -routability_driven \
-  -routability_max_inflation_ratio $place(max_inflation) \
+# The strip is about 27% full, and the routability mode diverged there (GPL-0305) with
+# its inflation uncapped (136%) and capped at 1.5 (110%), so placement is timing driven only.
+global_placement -density $place(density) -timing_driven \
   -pad_left $place(padding) -pad_right $place(padding)
+
+# Stitch the scan chains through the partitions
+source flow/mythen_ec/scan.tcl
 report_slack 3_global_place
 
 # Release the anchored registers for legalisation

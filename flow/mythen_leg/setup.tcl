@@ -54,8 +54,22 @@ set pdn(top_spacing) 13.8
 # Placement
 set place(density) 0.57
 set place(padding) 0
-set place(routing_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal4 and Metal5 keep their full capacity, since every overflow lies over the SRAM
+# pair S1 and S2, where the global router finds no capacity on either.
+set place(routing_adjustment) {Metal2 0.65 Metal3 0.3 Metal4 0.0 Metal5 0.0}
 
 # Routing
 set route(signal_layers) Metal2-Metal5
 set route(clock_layers) Metal2-Metal5
+
+# Clock tree
+set cts(cluster_size) 8
+set cts(cluster_diameter) 60
+set cts(buffer_distance) 100
+set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts(root_buffer) sg13g2_buf_8
+set cts(setup_margin) 0.05
+set cts(hold_margin) 0.05
+set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
+set cts(sram_lead) 0.4
+set droute(iterations) 64

@@ -34,3 +34,4 @@ set place(routing_adjustment) {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Routing
 set route(signal_layers) Metal2-Metal5
 set route(clock_layers) Metal2-Metal5
+set droute(iterations) 64

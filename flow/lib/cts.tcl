@@ -1,0 +1,97 @@
+# Clock tree stage
+
+source flow/lib/common.tcl
+open_stage 3_place
+set_dont_use $kit(dont_use)
+set_routing
+
+# Build the tree
+# The kit's fanout limit of 8 holds on clock nets too, so leaf clusters stop at 8.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
+  -sink_clustering_max_diameter $cts(cluster_diameter) -distance_between_buffers $cts(buffer_distance) \
+  -buf_list $cts(buffers) -root_buf $cts(root_buffer) -repair_clock_nets
+report_cts -out_file $output/reports/4_cts_tree.rpt
+
+# Time against the built tree
+set ::clock_tree_built 1
+read_timing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+report_clock_arrivals 4_cts_tree
+
+# Move a clock pin up its branch of the tree to the net whose arrival at the slow corner
+# lies nearest the target, in seconds
+proc retap_clock {clock_pin target} {
+  set net [$clock_pin getNet]
+  set best $net
+  set best_error 1.0
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set driver_pin [get_pins -quiet "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$driver_pin eq ""} break
+    set found [::clock_arrival::at_vertex [lindex [$driver_pin vertices] 0] rise 1]
+    if {![dict exists $found core_clk slow]} break
+    set error [expr {abs([dict get $found core_clk slow] - $target)}]
+    if {$error < $best_error} {
+      set best $net
+      set best_error $error
+    }
+    set input [[$driver getInst] findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} break
+    set net [$input getNet]
+  }
+  $clock_pin disconnect
+  $clock_pin connect $best
+  puts [format "4_cts: %s taken from %s, %.3f ns from its target" [[$clock_pin getInst] getName] [$best getName] [expr {$best_error * 1e9}]]
+}
+
+# Tap the SRAM clocks early, and each partition's clock ahead by its own insertion delay
+# The tree builder balances macro branches against the registers with delay buffers, which
+# the moved pins leave without a load. Those buffers are removed.
+lassign [::clock_arrival::measure core_clk] name pins means
+set register_mean [dict get $means slow]
+foreach inst [macro_instances] {
+  if {[info exists cts(sram_lead)] && [$inst findITerm A_CLK] ne "NULL"} {
+    retap_clock [$inst findITerm A_CLK] [expr {$register_mean - $cts(sram_lead) * 1e-9}]
+  }
+  if {[array exists partition] && [[$inst getMaster] getName] eq $partition(cell)} {
+    retap_clock [$inst findITerm core_clk] [expr {$register_mean - $partition(insertion_slow) * 1e-9}]
+  }
+}
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] && ![string match delaybuf* [$inst getName]]} continue
+    set output_net [[$inst findITerm X] getNet]
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] > 1} continue
+    odb::dbInst_destroy $inst
+    if {$output_net ne "NULL" && [llength [$output_net getITerms]] == 0 && [llength [$output_net getBTerms]] == 0} {
+      odb::dbNet_destroy $output_net
+    }
+    set removed 1
+  }
+}
+estimate_parasitics -placement
+report_clock_arrivals 4_cts_taps
+
+# Repair setup, then hold at both corners
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap -setup_margin $cts(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+report_slack 4_cts
+report_hold 4_cts
+report_clock_arrivals 4_cts
+report_design_area
+report_utilization
+global_connect
+
+save_stage 4_cts

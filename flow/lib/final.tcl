@@ -1,0 +1,23 @@
+# Final stage
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage 5_route
+set_propagated_clock [all_clocks]
+
+# Write the database and the netlists before extraction, which drops the router's patches
+global_connect
+save_stage 6_final
+write_def $output/6_final.def
+write_verilog $output/6_final.v
+write_verilog -include_pwr_gnd $output/6_final_pg.v
+write_sdc $output/6_final.sdc
+
+# Extract and time each corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
+write_spef $output/6_final.spef
+report_slack 6_final current
+report_hold 6_final
+report_clock_arrivals 6_final
+report_design_area

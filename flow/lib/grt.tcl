@@ -1,0 +1,41 @@
+# Global routing stage
+
+source flow/lib/common.tcl
+set ::clock_tree_built 1
+open_stage 4_cts
+set_propagated_clock [all_clocks]
+set_dont_use $kit(dont_use)
+set_routing
+if {[info exists route(before_global)]} {
+  source $route(before_global)
+}
+
+# Route globally, keeping the result past overflow so that its map can be read
+global_route -congestion_report_file $output/reports/5_1_grt_congestion.rpt \
+  -congestion_iterations 100 -allow_congestion -verbose
+
+# Repair setup and hold from the routed estimate
+estimate_parasitics -global_routing
+report_slack 5_1_grt_before_repair current
+report_hold 5_1_grt_before_repair
+repair_timing -setup -skip_pin_swap -setup_margin 0.0 -max_passes 200
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/5_1_grt_congestion.rpt
+
+estimate_parasitics -global_routing
+report_slack 5_1_grt global_routing
+report_hold 5_1_grt
+report_design_area
+report_utilization
+global_connect
+
+save_stage 5_1_grt
+
+# Count the global routing cells that overflow
+set handle [open $output/reports/5_1_grt_congestion.rpt]
+set overflow [regexp -all {violation type} [read $handle]]
+close $handle
+puts "5_1_grt: $overflow global routing cells overflow"

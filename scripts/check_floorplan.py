@@ -15,6 +15,7 @@ LEG_COLUMN_MAX = 60.0
 CHANNEL_MAX = 30.0
 ASPECT_RANGE = (2.3, 2.8)
 SCAN_CHAINS = {"mythen_leg": 8, "mythen_ec": 9}
+LEG_ORIENTS = ["R0", "R0", "MY", "MY"]
 TOP_LAYER = {"mythen_leg": "Metal5", "mythen_ec": "TopMetal1"}
 PIN_FACING = {"R90": "east", "MXR90": "east", "R270": "west", "MYR90": "west"}
 
@@ -75,6 +76,164 @@ def standard_cells(block):
         if master.isBlock() or master.isFiller() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER"):
             continue
         yield inst
+
+
+def clock_port(iterm):
+    # Follow a clock pin back through clock gates and buffers to its port
+    net = iterm.getNet()
+    for _ in range(64):
+        if net is None:
+            return ""
+        for bterm in net.getBTerms():
+            return bterm.getName()
+        drivers = [other for other in net.getITerms() if other.isOutputSignal()]
+        if not drivers:
+            return ""
+        inst = drivers[0].getInst()
+        source = inst.findITerm("CLK") or inst.findITerm("A")
+        if source is None:
+            return ""
+        net = source.getNet()
+    return ""
+
+
+def is_scan_flop(inst):
+    return inst.getMaster().findMTerm("SCD") is not None
+
+
+def is_latch(inst):
+    return inst.getMaster().findMTerm("GATE_N") is not None
+
+
+def is_buffer(inst):
+    inputs = [term for term in inst.getMaster().getMTerms() if term.getIoType() == "INPUT" and term.getSigType() == "SIGNAL"]
+    return len(inputs) == 1
+
+
+def scan_loads(net):
+    # Collect the scan inputs that a net reaches through buffers and delay cells
+    found = []
+    stack = [net]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        found += [("port", term.getName()) for term in net.getBTerms() if term.getName().startswith("scan_out")]
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if inst.getMaster().isBlock():
+                if pin.startswith("scan_in"):
+                    found.append(("partition", inst, int(re.search(r"\[(\d+)\]", pin).group(1))))
+            elif pin == "SCD" and is_scan_flop(inst):
+                found.append(("flop", inst))
+            elif pin == "D" and is_latch(inst):
+                found.append(("latch", inst))
+            elif pin == "A" and inst.findITerm("X") is not None and is_buffer(inst):
+                stack.append(inst.findITerm("X").getNet())
+    return found
+
+
+def trace_chain(block, k):
+    # Follow chain k from its scan_in pin, returning its elements, its end and any fault
+    term = block.findBTerm(f"scan_in[{k}]")
+    if term is None:
+        return [], None, f"no scan_in[{k}] pin"
+    net = term.getNet()
+    elements = []
+    visited = set()
+    while True:
+        loads = scan_loads(net)
+        if len(loads) != 1:
+            last = elements[-1][1].getName() if elements else f"scan_in[{k}]"
+            return elements, None, f"{len(loads)} scan loads after {last}"
+        load = loads[0]
+        if load[0] == "port":
+            return elements, load[1], None
+        if load[1].getName() in visited:
+            return elements, None, f"loops back to {load[1].getName()}"
+        visited.add(load[1].getName())
+        elements.append(load)
+        if load[0] == "partition":
+            net = load[1].findITerm(f"scan_out[{load[2]}]").getNet()
+        else:
+            net = load[1].findITerm("Q").getNet()
+
+
+def second_stage(inst):
+    # Find the flip-flop that a synchronizer's first stage feeds
+    for iterm in inst.findITerm("Q").getNet().getITerms():
+        if iterm.getMTerm().getName() == "D" and is_scan_flop(iterm.getInst()):
+            return iterm.getInst()
+    return None
+
+
+def synchronizer_faults(flops):
+    # List first stages that end a run of flip-flops or are not followed by their second stage
+    faults = []
+    for position, inst in enumerate(flops):
+        if ".stage1" not in inst.getName():
+            continue
+        following = flops[position + 1] if position + 1 < len(flops) else None
+        expected = second_stage(inst)
+        if following is None or expected is None or following.getName() != expected.getName():
+            faults.append(inst.getName())
+    return faults
+
+
+def check_chains(block_name, block):
+    chains = SCAN_CHAINS[block_name]
+    legs = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == "mythen_leg"),
+                  key=lambda inst: inst.getName())
+    on_chain = {}
+    for k in range(chains):
+        elements, end, fault = trace_chain(block, k)
+        flops = [element[1] for element in elements if element[0] == "flop"]
+        for inst in flops:
+            on_chain.setdefault(inst.getName(), []).append(k)
+        shape = " ".join(element[0] if element[0] != "partition" else f"{element[1].getName()}[{element[2]}]"
+                         for element in elements if element[0] != "flop")
+        detail = f"{len(flops)} flip-flops{', then ' + shape if shape else ''}, ends at {end or 'no scan_out pin'}"
+        if fault:
+            check(f"chain_{k}", False, f"{fault}, {detail}")
+            continue
+        problems = []
+        if end != f"scan_out[{k}]":
+            problems.append(f"ends at {end or 'no scan_out pin'}")
+        if block_name == "mythen_ec" and k < chains - 1:
+            # Top flip-flops on core_clk, then a lockup latch on core_clk in front of each partition
+            expected = " ".join(f"latch {leg.getName()}[{k}]" for leg in legs)
+            if any(element[0] != "flop" for element in elements[:len(flops)]) or shape != expected:
+                problems.append(f"order is not flip-flops then {expected}")
+            latches = [element[1] for element in elements if element[0] == "latch"]
+            off_clock = [inst.getName() for inst in flops + latches
+                         if clock_port(inst.findITerm("GATE_N" if is_latch(inst) else "CLK")) != "core_clk"]
+            if off_clock:
+                problems.append(f"{len(off_clock)} cells off core_clk {off_clock[:2]}")
+        else:
+            clock = "reg_clk" if block_name == "mythen_ec" else "core_clk"
+            if shape:
+                problems.append(f"holds {shape}")
+            off_clock = [inst.getName() for inst in flops if clock_port(inst.findITerm("CLK")) != clock]
+            if off_clock:
+                problems.append(f"{len(off_clock)} flip-flops off {clock} {off_clock[:2]}")
+        if flops and ".stage1" in flops[-1].getName():
+            problems.append(f"ends on the first stage {flops[-1].getName()}")
+        faults = synchronizer_faults(flops)
+        if faults:
+            problems.append(f"first stages not followed by their second stage {faults[:2]}")
+        check(f"chain_{k}", not problems, "; ".join(problems + [detail]))
+
+    # Check that every scan flip-flop is on exactly one chain
+    flops = [inst.getName() for inst in block.getInsts() if is_scan_flop(inst)]
+    missing = [name for name in flops if name not in on_chain]
+    repeated = [name for name, found in on_chain.items() if len(found) > 1]
+    check("chain_cover", flops and not missing and not repeated,
+          f"{len(flops)} scan flip-flops, {len(missing)} on no chain {missing[:3]}, {len(repeated)} on several {repeated[:3]}")
 
 
 def check_common(block_name, block):
@@ -181,19 +340,29 @@ def check_top(block):
                   key=lambda inst: inst.getBBox().xMin())
     names = [inst.getName() for inst in legs]
     check("partitions", names == ["u_leg0", "u_leg1", "u_leg2", "u_leg3"], f"west to east {names}")
-    orients = [inst.getOrient() for inst in legs]
-    check("mirroring", orients == ["R0", "R0", "MY", "MY"], f"{orients}")
+    orients = {inst.getName(): inst.getOrient() for inst in legs}
+    planned = setting("mythen_ec", "floorplan", "leg_orients").split()
+    placed = [orients.get(f"u_leg{k}") for k in range(4)]
+    check("mirroring", placed == planned == LEG_ORIENTS,
+          f"u_leg0 to u_leg3 {' '.join(map(str, placed))}, floorplan {' '.join(planned)}, target {' '.join(LEG_ORIENTS)}")
     bottoms = {round(box_microns(inst.getBBox())[1], 3) for inst in legs}
     core = box_microns(block.getCoreArea())
     check("south_row", len(bottoms) == 1 and min(bottoms) - core[1] < 20.0, f"bottoms {sorted(bottoms)}")
     cells = list(standard_cells(block))
+    channel = float(setting("mythen_ec", "floorplan", "channel"))
     for left, right in zip(legs, legs[1:]):
         gap = (box_microns(left.getBBox())[2], box_microns(left.getBBox())[1],
                box_microns(right.getBBox())[0], box_microns(left.getBBox())[3])
         width = gap[2] - gap[0]
         crowd = [inst.getName() for inst in cells if overlap_area(box_microns(inst.getBBox()), gap) > 0]
-        check(f"channel_{left.getName()}_{right.getName()}", 0 < width <= CHANNEL_MAX and not crowd,
-              f"{width:.2f} um wide, limit {CHANNEL_MAX}, {len(crowd)} cells inside")
+        check(f"channel_{left.getName()}_{right.getName()}",
+              0 < width <= CHANNEL_MAX and abs(width - channel) < 1e-3 and not crowd,
+              f"{width:.2f} um wide, floorplan {channel:.2f}, limit {CHANNEL_MAX}, {len(crowd)} cells inside")
+    margin = float(setting("mythen_ec", "floorplan", "margin"))
+    west = box_microns(legs[0].getBBox())[0] - die[0]
+    east = die[2] - box_microns(legs[-1].getBBox())[2]
+    check("margins", abs(west - margin) < 1e-3 and abs(east - margin) < 1e-3,
+          f"west {west:.2f} um, east {east:.2f} um, floorplan {margin:.2f}")
     for inst in legs:
         step = microns(inst.getBBox().xMin()) / TRACK_PITCH
         check(f"tracks_{inst.getName()}", abs(step - round(step)) < 1e-3, f"x {microns(inst.getBBox().xMin()):.2f} um")
@@ -214,6 +383,7 @@ database = odb.dbDatabase.create()
 odb.read_db(database, path)
 block = database.getChip().getBlock()
 check_common(block_name, block)
+check_chains(block_name, block)
 if block_name == "mythen_leg":
     check_leg(block)
 else:

@@ -36,6 +36,11 @@ ci-checks:
 	@if openroad -python -exit scripts/check_floorplan.py -- mythen_leg $(CI_OUT)/bad_floorplan.odb > $(CI_OUT)/bad_floorplan.log 2>&1; then \
 	  echo "ci: check_floorplan passed a damaged floorplan"; exit 1; \
 	else grep "^FAIL" $(CI_OUT)/bad_floorplan.log; echo "ci: check_floorplan failed on the damaged floorplan, as it must"; fi
+	SOURCE=build/mythen_leg/3_place.odb TARGET=$(CI_OUT)/bad_chains.odb openroad -no_init -exit tests/cases/top_bad_chains.tcl
+	@if openroad -python -exit scripts/check_floorplan.py -- mythen_leg $(CI_OUT)/bad_chains.odb > $(CI_OUT)/bad_chains.log 2>&1; then \
+	  echo "ci: check_floorplan passed damaged scan chains"; exit 1; \
+	else grep "^FAIL" $(CI_OUT)/bad_chains.log; echo "ci: check_floorplan failed on the damaged chains, as it must"; fi
+	$(MAKE) ir-sum-bad
 
 # Hold each level's constraints to the specification before routing
 ci-early:

@@ -1,0 +1,54 @@
+# Checks across both levels
+
+FLAT_OUT := build/flat
+FLAT_PLACED := $(FLAT_OUT)/placed
+FLAT_BAD := $(FLAT_OUT)/bad
+FLAT_LEG_OUT ?= build/signoff/mythen_leg
+FLAT_TOP_OUT ?= build/signoff/mythen_ec
+FLAT_JOBS ?= 2
+
+.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad
+
+# Time both levels flat from the sign-off runs' netlists and extracted parasitics
+flat-timing:
+	python3 scripts/flat_timing.py --leg-out $(FLAT_LEG_OUT) --top-out $(FLAT_TOP_OUT) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+
+# Time the placed databases, with estimated parasitics and ideal clocks
+flat-timing-placed:
+	python3 scripts/flat_timing.py --from-placement --jobs $(FLAT_JOBS) --out $(FLAT_PLACED)
+
+# Write the placed netlists once for the bad inputs below, whose outcome does not depend on their age
+$(FLAT_PLACED)/mythen_ec/layout/final.v:
+	python3 scripts/flat_timing.py --export-only --out $(FLAT_PLACED)
+
+# Run flat timing on two bad inputs, where it must fail
+# The first lacks the top's SPEF. The second reads the top's netlist in place of the
+# partition's, so no context is linked.
+flat-timing-bad: $(FLAT_PLACED)/mythen_ec/layout/final.v
+	@rm -rf $(FLAT_BAD)/mythen_ec
+	@mkdir -p $(FLAT_BAD)/mythen_ec/layout
+	@cp $(FLAT_PLACED)/mythen_ec/layout/final.v $(FLAT_BAD)/mythen_ec/layout/final.v
+	@if python3 scripts/flat_timing.py --leg-out $(FLAT_PLACED)/mythen_leg --top-out $(FLAT_BAD)/mythen_ec \
+	    --parasitics estimated --clocks ideal --out $(FLAT_BAD) > $(FLAT_BAD)/missing_spef.log 2>&1; then \
+	  echo "flat-timing-bad: flat timing passed without the top's SPEF"; exit 1; fi
+	@grep "FAIL missing" $(FLAT_BAD)/missing_spef.log
+	@if FLAT_LEG_NETLIST=$(FLAT_PLACED)/mythen_ec/layout/final.v FLAT_TOP_NETLIST=$(FLAT_PLACED)/mythen_ec/layout/final.v \
+	    FLAT_PARASITICS=none FLAT_CLOCKS=ideal FLAT_OUT=$(FLAT_BAD)/unlinked FLAT_LIBRARY=$(FLAT_BAD)/lib \
+	    sta -no_init -no_splash -exit -threads 1 scripts/flat_timing.tcl > $(FLAT_BAD)/unlinked.log 2>&1; then \
+	  echo "flat-timing-bad: flat timing passed with no partition netlist"; exit 1; fi
+	@grep -m 2 "FAIL unlinked" $(FLAT_BAD)/unlinked.log
+	@echo "flat-timing-bad: flat timing failed on both bad inputs, as it must"
+
+# Add the two levels' static IR drops
+ir-sum:
+	python3 scripts/ir_sum.py --leg $(FLAT_LEG_OUT)/report.json --top $(FLAT_TOP_OUT)/report.json
+
+# Add two made-up drops of 1.45% and 1.62% on VDD, which exceed the limit together
+ir-sum-bad:
+	@mkdir -p $(FLAT_BAD)
+	@printf '%s\n' '{"note": "made up by make ir-sum-bad", "verdict": "PASS", "figures": {"ir_drop_pct": 1.45}, "checks": {"ir": {"status": "pass", "items": [{"name": "drop/VDD", "status": "pass", "text": "1.45 % (at most 1.5)"}, {"name": "drop/VSS", "status": "pass", "text": "0.9 % (at most 1.5)"}]}}}' > $(FLAT_BAD)/ir_leg.json
+	@printf '%s\n' '{"note": "made up by make ir-sum-bad", "verdict": "FAIL", "figures": {"ir_drop_pct": 1.62}, "checks": {"ir": {"status": "fail", "items": [{"name": "drop/VDD", "status": "fail", "text": "1.62 % (at most 1.5)"}, {"name": "drop/VSS", "status": "pass", "text": "1.1 % (at most 1.5)"}]}}}' > $(FLAT_BAD)/ir_top.json
+	@if python3 scripts/ir_sum.py --leg $(FLAT_BAD)/ir_leg.json --top $(FLAT_BAD)/ir_top.json > $(FLAT_BAD)/ir_sum.log 2>&1; then \
+	  cat $(FLAT_BAD)/ir_sum.log; echo "ir-sum-bad: the IR sum passed 3.07% on VDD"; exit 1; fi
+	@grep "FAIL VDD" $(FLAT_BAD)/ir_sum.log
+	@echo "ir-sum-bad: the IR sum failed on the made-up drops, as it must"

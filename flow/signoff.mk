@@ -1,0 +1,31 @@
+# Full build and sign-off
+
+SIGNOFF_OUT := build/signoff
+SIGNOFF_JOBS ?= 4
+
+.PHONY: signoff signoff-build signoff-runs signoff-scripts
+
+# Rebuild both levels to their layouts, run the sign-off command at both levels and
+# the project's own checks, and fail at the end if any of them failed
+signoff: signoff-build
+	@status=0; \
+	$(MAKE) signoff-runs || status=1; \
+	$(MAKE) -k signoff-scripts || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed, see above"; exit 1; fi; \
+	echo "signoff: both sign-off runs and the project's checks passed"
+
+signoff-build:
+	$(MAKE) BLOCK=mythen_leg gds
+	$(MAKE) views
+	$(MAKE) top-gds
+
+# Run the partition first, since the top's check of its levels reads the partition's verdict
+signoff-runs:
+	@status=0; \
+	signoff run signoff/mythen_leg.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mythen_leg || status=1; \
+	signoff run signoff/mythen_ec.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/mythen_ec || status=1; \
+	exit $$status
+
+signoff-scripts: flat-timing ir-sum scan-sim-leg scan-sim-top reset-x-leg reset-x-top
+	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/6_final.odb
+	openroad -python -exit scripts/check_floorplan.py -- mythen_ec build/mythen_ec/6_final.odb

@@ -1,7 +1,7 @@
 # MYTHEN-EC build
 
 BLOCK ?= mythen_leg
-NUM_THREADS ?= 4
+NUM_THREADS ?= 7
 ROUTE_FROM = $(if $(filter trial,$(BLOCK)),$(OUT)/3_place.odb,$(OUT)/5_1_grt.odb)
 OUT := build/$(BLOCK)
 LOGS := $(OUT)/logs
@@ -9,7 +9,7 @@ HASHES := $(OUT)/inputs
 
 export BLOCK NUM_THREADS
 
-.PHONY: synth floorplan place cts grt congestion route final gds image trial clean-block FORCE
+.PHONY: synth floorplan place cts grt congestion route eco final gds image trial clean-block FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -18,6 +18,7 @@ congestion: $(OUT)/reports/congestion.rpt
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+eco: $(OUT)/5_2_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 image: $(OUT)/3_place.png
@@ -43,7 +44,8 @@ $(HASHES)/congestion.txt: $(OUT)/3_place.odb
 $(HASHES)/cts.txt: $(OUT)/3_place.odb
 $(HASHES)/grt.txt: $(OUT)/4_cts.odb
 $(HASHES)/route.txt: $(ROUTE_FROM)
-$(HASHES)/final.txt: $(OUT)/5_route.odb
+$(HASHES)/eco.txt: $(OUT)/5_route.odb
+$(HASHES)/final.txt: $(OUT)/5_2_eco.odb
 $(HASHES)/gds.txt: $(OUT)/6_final.odb
 
 # Run one stage with its log in $(LOGS)
@@ -78,6 +80,9 @@ $(OUT)/5_1_grt.odb: $(HASHES)/grt.txt
 
 $(OUT)/5_route.odb: $(HASHES)/route.txt
 	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+$(OUT)/5_2_eco.odb: $(HASHES)/eco.txt
+	$(call run_stage,5_2_eco,$(OPENROAD) flow/lib/eco.tcl)
 
 $(OUT)/6_final.odb: $(HASHES)/final.txt
 	$(call run_stage,6_final,$(OPENROAD) flow/lib/final.tcl)

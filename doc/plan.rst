@@ -422,6 +422,42 @@ x = 444 to 571 um. In the partition's own coordinates the pass, update and
 coefficient-access pins lie west of ``core_clk``, which is at about
 x = 529 um, and the reset, estimate and scan pins east of it. Every partition input and output is registered in the band.
 
+Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the commit that states it in the README. The outline
+below follows from 53% placed utilization in the partition and is fixed with
+it. From the freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test, and the outline changes only if such a change
+moves the partition's placed cell area by more than 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 22 26
+
+   * - Level
+     - Width
+     - Height
+     - Area
+   * - Partition ``mythen_leg``
+     - 769.44 um
+     - 937.44 um
+     - 0.7213 mm\ :sup:`2`
+   * - Die ``mythen_ec``
+     - 3192.00 um
+     - 1277.64 um
+     - 4.0782 mm\ :sup:`2`
+
+The partition's width holds the three turned SRAMs and three half columns of
+about 180 um. Its height is the whole number of 3.78 um rows, 248, at which
+the placed cell area fills 53% of the rows outside the SRAM keep-outs: 289,268
+um\ :sup:`2` of 543,722 before scan stitching (runs/place12.rst), and 292,073
+of 542,901 (53.8%) after it, in the placement of runs/route1.rst. The die
+width is two margins of 16.80 um, four partitions and three channels of
+26.88 um. The die height is the partition's height, the south margin of
+15.12 um and a strip of 325.08 um, which gives the 2.5 to 1 aspect ratio and
+keeps the strip about a quarter full.
+
 Top level
 ~~~~~~~~~
 

@@ -14,7 +14,8 @@ set stage_files {
   cts {flow/lib/cts.tcl build/BLOCK/3_place.odb}
   grt {flow/lib/grt.tcl build/BLOCK/4_cts.odb}
   route {flow/lib/route.tcl build/BLOCK/ROUTE_FROM.odb}
-  final {flow/lib/final.tcl build/BLOCK/5_route.odb}
+  eco {flow/lib/eco.tcl build/BLOCK/5_route.odb}
+  final {flow/lib/final.tcl build/BLOCK/5_2_eco.odb}
   gds {flow/lib/gds.py build/BLOCK/6_final.odb}
   views {flow/lib/views.tcl}
 }
@@ -26,13 +27,14 @@ set stage_settings {
   cts {flow place route cts partition}
   grt {flow place route cts partition}
   route {flow place route droute partition}
+  eco {flow place route droute cts eco partition}
   final {flow route partition}
   gds {flow partition}
   views {flow}
 }
 set tools {synth {yosys -V} floorplan {openroad -version} place {openroad -version}
   congestion {openroad -version} cts {openroad -version} grt {openroad -version}
-  route {openroad -version} final {openroad -version} gds {klayout -v} views {openroad -version}}
+  route {openroad -version} eco {openroad -version} final {openroad -version} gds {klayout -v} views {openroad -version}}
 
 # Collect the files
 set files [list flow/lib/kit.tcl]

@@ -7,12 +7,80 @@ set views $output/views
 file mkdir $views
 puts "views: $view view of $block from $source"
 
+# Open a column in the Metal4 obstruction above each signal pin
+# The bloated obstruction covers the pins, which lie on Metal4 at the north edge. The
+# detailed router then found no access point for the first signal pin of the abstract
+# (DRT-0073 on scan_out[0], and on scan_out[1] once that pin came first), whichever pin
+# it was. Above the pins' lower edge, the obstruction now leaves each pin's track free,
+# with room for the wire's spacing on both sides; the neighbouring tracks stay blocked,
+# and every other layer stays obstructed over the whole outline.
+proc open_pin_columns {file} {
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  # Collect the signal pins' rectangles and find the Metal4 obstruction
+  set pins {}
+  set pin ""
+  set layer ""
+  set in_obs 0
+  set obs_line -1
+  set index 0
+  foreach line $lines {
+    if {[regexp {^  PIN (\S+)$} $line -> pin]} {
+      set signal 1
+    } elseif {$pin ne "" && [regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+      set signal 0
+    } elseif {$pin ne "" && [regexp "^  END [string map {[ \\[ ] \\]} $pin]\$" $line]} {
+      set pin ""
+    } elseif {[regexp {^\s+LAYER (\S+)} $line -> layer]} {
+    } elseif {$pin ne "" && $signal && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+      if {$layer ne "Metal4"} {
+        error "views: pin $pin lies on $layer, but only Metal4 pins get a column"
+      }
+      lappend pins [list $x0 $y0 $x1 $y1]
+    } elseif {$line eq "  OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && $layer eq "Metal4" && [regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> ox0 oy0 ox1 oy1]} {
+      if {$obs_line >= 0} {
+        error "views: more than one Metal4 obstruction in $file"
+      }
+      set obs_line $index
+    }
+    incr index
+  }
+  if {![llength $pins]} {
+    error "views: no signal pin found in $file"
+  }
+  if {$obs_line < 0} {
+    error "views: no Metal4 obstruction in $file"
+  }
+  # Split the obstruction above the pins' lower edge into pieces between the pin tracks
+  set clearance 0.25
+  set bottom [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+  set rects [list [format "     RECT  %s %s %s %.2f ;" $ox0 $oy0 $ox1 $bottom]]
+  set x $ox0
+  foreach pin [lsort -real -index 0 $pins] {
+    lassign $pin x0 y0 x1 y1
+    if {$x0 - $clearance > $x} {
+      lappend rects [format "     RECT  %.2f %.2f %.2f %s ;" $x $bottom [expr {$x0 - $clearance}] $oy1]
+    }
+    set x [expr {$x1 + $clearance}]
+  }
+  lappend rects [format "     RECT  %.2f %.2f %s %s ;" $x $bottom $ox1 $oy1]
+  set lines [lreplace $lines $obs_line $obs_line {*}$rects]
+  set handle [open $file w]
+  puts -nonewline $handle [join $lines \n]
+  close $handle
+  puts "views: opened [llength $pins] pin columns in the Metal4 obstruction"
+}
+
 # Write the abstract
 # Every layer that the partition uses is obstructed over its whole outline, so that the
 # top routes only to the pins and never across the partition.
 if {$view eq "lef"} {
   read_db $source
   write_abstract_lef -bloat_occupied_layers $views/$block.lef
+  open_pin_columns $views/$block.lef
   puts "views: wrote $views/$block.lef"
   exit
 }

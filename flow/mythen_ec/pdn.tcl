@@ -27,3 +27,47 @@ pdngen
 foreach net {VDD VSS} {
   check_power_grid -net $net -floorplanning
 }
+
+# Clear the way out of the partitions' pins
+# Each partition pin lies on its north edge and leaves on Metal4 to the north. Where a
+# TopMetal1 strap's stack to the strip's first rail stands right above a pin, the detailed
+# router finds no access point for it (DRT-0073). Those stacks go; the strap still meets
+# the rail of every later row.
+set block [ord::get_db_block]
+set clearance [ord::microns_to_dbu $pdn(pin_clearance)]
+set reach [ord::microns_to_dbu $pdn(pin_reach)]
+set pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition(cell)} continue
+  set edge [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set box [$iterm getBBox]
+    if {[$box yMax] == $edge} {
+      lappend pins [list [$box xMin] [$box xMax] $edge]
+    }
+  }
+}
+set doomed {}
+foreach netname {VDD VSS} {
+  foreach swire [[$block findNet $netname] getSWires] {
+    foreach sbox [$swire getWires] {
+      if {![$sbox isVia] && [[$sbox getTechLayer] getName] in {Metal1 TopMetal1 TopMetal2}} continue
+      foreach pin $pins {
+        lassign $pin x0 x1 edge
+        if {[$sbox xMax] + $clearance > $x0 && [$sbox xMin] - $clearance < $x1
+            && [$sbox yMin] >= $edge && [$sbox yMin] < $edge + $reach} {
+          lappend doomed $sbox
+          break
+        }
+      }
+    }
+  }
+}
+foreach sbox $doomed {
+  odb::dbSBox_destroy $sbox
+}
+puts "pdn: [llength $pins] partition pins on north edges, [llength $doomed] stack shapes above them removed"
+foreach net {VDD VSS} {
+  check_power_grid -net $net -floorplanning
+}

@@ -78,6 +78,10 @@ set pdn(strip_width) 2.2
 set pdn(strip_pitch) 75.6
 set pdn(strip_offset) 13.6
 set pdn(strip_spacing) 35.6
+# Stack shapes within this distance of a partition pin's sides, and this far above its
+# edge, are removed so that the pin keeps its way out
+set pdn(pin_clearance) 1.0
+set pdn(pin_reach) 6.0
 set pdn(top_width) 10.0
 set pdn(top_pitch) 60.48
 set pdn(top_offset) 10.08
@@ -97,9 +101,16 @@ set cts(root_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05
 
+# Timing ECO on the routed database
+set eco(hold_margin) 0.05
+set eco(max_buffer_percent) 2
+
 # Routing
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set route(signal_layers) Metal2-TopMetal1
 set route(clock_layers) Metal2-TopMetal1
 set route(top_layer) TopMetal1
+# Diodes at the partition edges ahead of global routing, since the abstract has no antenna values
+set route(before_global) flow/mythen_ec/partition_diodes.tcl
+set route(partition_diode) sg13g2_antennanp
 set droute(iterations) 64

@@ -9,7 +9,7 @@ LEG_VIEW_SOURCE ?= $(LEG_OUT)/6_final.odb
 TOP_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS)
 VIEW_RUN := BLOCK=mythen_leg NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(LEG_VIEW_SOURCE)
 
-.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds top-image top-early
+.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-early
 
 LEG_VIEW_FILES := $(LEG_VIEWS)/mythen_leg.lef $(foreach corner,slow typ fast,$(LEG_VIEWS)/mythen_leg_$(corner).lib)
 
@@ -20,6 +20,7 @@ top-place: $(TOP_OUT)/3_place.odb
 top-cts: $(TOP_OUT)/4_cts.odb
 top-grt: $(TOP_OUT)/5_1_grt.odb
 top-route: $(TOP_OUT)/5_route.odb
+top-eco: $(TOP_OUT)/5_2_eco.odb
 top-final: $(TOP_OUT)/6_final.odb
 top-gds: $(TOP_OUT)/6_final.gds
 top-image: $(TOP_OUT)/3_place.png
@@ -37,7 +38,8 @@ $(TOP_HASHES)/place.txt: $(TOP_OUT)/2_floorplan.odb
 $(TOP_HASHES)/cts.txt: $(TOP_OUT)/3_place.odb
 $(TOP_HASHES)/grt.txt: $(TOP_OUT)/4_cts.odb
 $(TOP_HASHES)/route.txt: $(TOP_OUT)/5_1_grt.odb
-$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_2_eco.odb
 $(TOP_HASHES)/gds.txt: $(TOP_OUT)/6_final.odb $(LEG_OUT)/6_final.gds
 
 # Write the partition's abstract and one timing view a corner, each in a session of its own
@@ -75,6 +77,10 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_HASHES)/grt.txt
 $(TOP_OUT)/5_route.odb: $(TOP_HASHES)/route.txt
 	$(TOP_RUN) $(OPENROAD) flow/lib/route.tcl > $(TOP_LOGS)/5_route.log 2>&1
 	@grep -h "^5_route" $(TOP_LOGS)/5_route.log
+
+$(TOP_OUT)/5_2_eco.odb: $(TOP_HASHES)/eco.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/eco.tcl > $(TOP_LOGS)/5_2_eco.log 2>&1
+	@grep -h "^5_2_eco" $(TOP_LOGS)/5_2_eco.log
 
 $(TOP_OUT)/6_final.odb: $(TOP_HASHES)/final.txt
 	$(TOP_RUN) $(OPENROAD) flow/lib/final.tcl > $(TOP_LOGS)/6_final.log 2>&1

@@ -70,6 +70,10 @@ set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05
+
+# Timing ECO on the routed database
+set eco(hold_margin) 0.05
+set eco(max_buffer_percent) 2
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set cts(sram_lead) 0.4
 set droute(iterations) 64

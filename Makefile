@@ -45,7 +45,7 @@ $(HASHES)/cts.txt: $(OUT)/3_place.odb
 $(HASHES)/grt.txt: $(OUT)/4_cts.odb
 $(HASHES)/route.txt: $(ROUTE_FROM)
 $(HASHES)/eco.txt: $(OUT)/5_route.odb
-$(HASHES)/final.txt: $(OUT)/5_2_eco.odb
+$(HASHES)/final.txt: $(OUT)/5_route.odb
 $(HASHES)/gds.txt: $(OUT)/6_final.odb
 
 # Run one stage with its log in $(LOGS)

@@ -1,5 +1,8 @@
 # Timing ECO on the routed database
 #
+# Not part of the build: its first run on the partition ended with 130,044 detailed
+# routing violations and DRT-0206 (runs/route1.rst), and the final stage reads 5_route.
+#
 # Extraction gives the clock tree less wire delay than the placement estimate that the
 # tree and global-route repairs worked from, so a few hold paths close to the SRAMs lose
 # their margin once the block is routed. This stage times the routed block with extracted

@@ -2,7 +2,7 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage 5_2_eco
+open_stage 5_route
 set_propagated_clock [all_clocks]
 
 # Write the database and the netlists before extraction, which drops the router's patches

@@ -15,7 +15,7 @@ set stage_files {
   grt {flow/lib/grt.tcl build/BLOCK/4_cts.odb}
   route {flow/lib/route.tcl build/BLOCK/ROUTE_FROM.odb}
   eco {flow/lib/eco.tcl build/BLOCK/5_route.odb}
-  final {flow/lib/final.tcl build/BLOCK/5_2_eco.odb}
+  final {flow/lib/final.tcl build/BLOCK/5_route.odb}
   gds {flow/lib/gds.py build/BLOCK/6_final.odb}
   views {flow/lib/views.tcl}
 }

@@ -39,7 +39,7 @@ $(TOP_HASHES)/cts.txt: $(TOP_OUT)/3_place.odb
 $(TOP_HASHES)/grt.txt: $(TOP_OUT)/4_cts.odb
 $(TOP_HASHES)/route.txt: $(TOP_OUT)/5_1_grt.odb
 $(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb
-$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_2_eco.odb
+$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_route.odb
 $(TOP_HASHES)/gds.txt: $(TOP_OUT)/6_final.odb $(LEG_OUT)/6_final.gds
 
 # Write the partition's abstract and one timing view a corner, each in a session of its own

@@ -42,8 +42,9 @@ ci-checks:
 	else grep "^FAIL" $(CI_OUT)/bad_chains.log; echo "ci: check_floorplan failed on the damaged chains, as it must"; fi
 	$(MAKE) ir-sum-bad
 
-# Hold each level's constraints to the specification before routing
+# Hold each level's constraints to the specification before routing, the top's with
+# views of the placed partition, since CI does not route
 ci-early:
 	signoff run signoff/mythen_leg.toml --early build/mythen_leg/3_place.odb --out $(CI_OUT)/leg_early
-	$(MAKE) NUM_THREADS=$(CI_THREADS) views top-synth
+	$(MAKE) NUM_THREADS=$(CI_THREADS) LEG_VIEW_SOURCE=build/mythen_leg/3_place.odb views top-synth
 	signoff run signoff/mythen_ec.toml --early build/mythen_ec/1_synth.v --out $(CI_OUT)/ec_early

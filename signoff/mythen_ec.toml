@@ -73,12 +73,6 @@ modes = ["func"]
 reason = "register reset is asserted asynchronously and released through a reset synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizers are part of the chains and the reset pins are held"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.request"]
 modes = ["func"]
@@ -103,3 +97,8 @@ from = ["u_reg_core.rdata", "u_reg_core.ack_tag"]
 gated_by = ["u_reg_bridge.u_ack_sync*"]
 modes = ["func"]
 reason = "read data and tag are held while the acknowledge is high and captured once the synchronized acknowledge is seen"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_u_leg*"]
+reason = "lockup latches in front of each partition's scan inputs, transparent while core_clk is low, so that a chain crosses into a partition whose clock arrives at another time; they act only in scan shift"

@@ -51,8 +51,7 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "core reset is asserted asynchronously and enters a two-stage synchronizer without reset"
 
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n"]
-modes = ["shift"]
-reason = "in scan shift the reset synchronizer is part of a chain and the reset pin is held"
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition has no clock gate or test-only logic; test_mode is a port of the interface so that both levels share one scan protocol, and only the top level reads it"

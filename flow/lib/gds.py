@@ -44,24 +44,28 @@ for path in sources:
     layout.read(path)
 
 # Place the partition's own layout into its cell, sharing the library cells by name
+# The abstract's empty cell is renamed, the partition's GDS is read with every cell that
+# exists already left as it is (library and via cells of the same name and content), and
+# the partition instances then take the partition's own cell.
 if "mythen_leg" in macro_gds:
-    partition = db.Layout()
-    partition.read(macro_gds["mythen_leg"])
-    source_top = partition.cell("mythen_leg")
-    target = layout.cell("mythen_leg")
-    mapping = db.CellMapping()
-    mapping.for_single_cell(layout, target.cell_index(), partition, source_top.cell_index())
-    shared = 0
-    for cell in partition.each_cell():
-        if cell.cell_index() == source_top.cell_index():
-            continue
-        existing = layout.cell(cell.name)
-        if existing is not None and not existing.is_empty() and not cell.name.startswith("VIA_"):
-            mapping.map(cell.cell_index(), existing.cell_index())
-            shared += 1
-    new_cells = mapping.create_missing_mapping(layout, partition)
-    target.copy_tree_shapes(source_top, mapping)
-    print(f"gds: merged {macro_gds['mythen_leg']}, {shared} library cells shared, {len(new_cells)} cells added")
+    placeholder = layout.cell("mythen_leg")
+    placeholder.name = "mythen_leg_abstract"
+    partition_options = db.LoadLayoutOptions()
+    partition_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+    layout.read(macro_gds["mythen_leg"], partition_options)
+    partition = layout.cell("mythen_leg")
+    if partition is None or partition.is_empty():
+        sys.exit(f"gds: {macro_gds['mythen_leg']} holds no mythen_leg layout")
+    count = 0
+    top_cell = layout.cell(block)
+    for instance in list(top_cell.each_inst()):
+        if instance.cell_index == placeholder.cell_index():
+            instance.cell_index = partition.cell_index()
+            count += 1
+    if count != 4:
+        sys.exit(f"gds: {count} partition instances found, not 4")
+    layout.delete_cell(placeholder.cell_index())
+    print(f"gds: merged {macro_gds['mythen_leg']} into {count} instances")
 
 # Keep only the design's tree
 result = db.Layout()

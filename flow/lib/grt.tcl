@@ -20,8 +20,8 @@ report_slack 5_1_grt_before_repair current
 report_hold 5_1_grt_before_repair
 # Repair slew and capacitance first: routed detours round the SRAMs lengthen some nets
 # beyond what the placement estimate gave, and setup repair does not buffer them
-repair_design
-repair_timing -setup -skip_pin_swap -setup_margin 0.0 -max_passes 200
+repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
+repair_timing -setup -skip_pin_swap -setup_margin $grt(setup_margin) -max_passes 200
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
 global_route -start_incremental
 detailed_placement

@@ -25,7 +25,7 @@ set stage_settings {
   place {flow place route partition}
   congestion {flow place route}
   cts {flow place route cts partition}
-  grt {flow place route cts partition}
+  grt {flow place route cts grt partition}
   route {flow place route droute partition}
   eco {flow place route droute cts eco partition}
   final {flow route partition}

@@ -64,4 +64,5 @@ set north [lmap port [all_inputs] { get_full_name $port }]
 lappend north {*}[lmap port [all_outputs] { get_full_name $port }]
 set north [lmap name $north { if {$name in $converter || $name eq "core_clk"} continue; set name }]
 set_io_pin_constraint -region top:[join $floorplan(north_pins) -] -pin_names $north
-place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers Metal3 -ver_layers Metal4 -min_distance 2 -min_distance_in_tracks \
+  -exclude top:[expr {$floorplan(clock_x) - $floorplan(clock_clearance)}]-[expr {$floorplan(clock_x) + $floorplan(clock_clearance)}]

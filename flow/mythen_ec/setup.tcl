@@ -67,6 +67,9 @@ set floorplan(sign_anchor) {300.0 1096.20 240.0}
 # Clock at the middle of the north edge, above the channel between u_leg1 and u_leg2, and
 # pin windows along the edges, in microns
 set floorplan(clock_x) [format %.2f [expr {$die_width / 2}]]
+# No other pin within this distance of core_clk, whose tree wires take double spacing: the
+# first routed top had six spacing violations between core_clk and the pins beside it
+set floorplan(clock_clearance) 3.0
 set floorplan(north_pins) [lmap offset {-200.64 200.64} { format %.2f [expr {$floorplan(clock_x) + $offset}] }]
 set strip_bottom [expr {$floorplan(leg_bottom) + $leg_height}]
 set floorplan(converter_pins) [list [format %.2f [expr {$strip_bottom + $floorplan(pin_clearance)}]] \
@@ -101,6 +104,14 @@ set cts(root_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05
 
+# Repair at global route
+# Routed and extracted, the partition's worst path came out 0.56 ns slower than at global
+# route, and four nets beyond the slew limit; the top had 303 pins over the slew limit.
+# Repair at global route keeps that margin at both levels.
+set grt(setup_margin) 0.5
+set grt(slew_margin) 30
+set grt(cap_margin) 30
+
 # Timing ECO on the routed database
 set eco(hold_margin) 0.05
 set eco(max_buffer_percent) 2
@@ -113,4 +124,6 @@ set route(top_layer) TopMetal1
 # Diodes at the partition edges ahead of global routing, since the abstract has no antenna values
 set route(before_global) flow/mythen_ec/partition_diodes.tcl
 set route(partition_diode) sg13g2_antennanp
-set droute(iterations) 64
+# The first top route held 3 violations from iteration 7 to 53 of 64, so more iterations
+# buy nothing; each antenna round reruns the router with the same limit
+set droute(iterations) 16

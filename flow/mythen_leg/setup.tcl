@@ -27,7 +27,7 @@ set synth(abc_load_ff) 6
 set floorplan(die) {0 0 769.44 937.44}
 set floorplan(core) {0 0 769.44 937.44}
 set floorplan(sram_halo) 10.0
-set floorplan(sram_gap) 0.48
+set floorplan(sram_gap) 2.40
 set floorplan(sram_lanes) 4
 set floorplan(band_density) 75
 set floorplan(pin_layer) Metal4
@@ -70,6 +70,13 @@ set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05
+
+# Repair at global route
+# Routed and extracted, the partition's worst path came out 0.56 ns slower than at global
+# route, and four nets beyond the slew limit: repair at global route keeps that margin.
+set grt(setup_margin) 0.5
+set grt(slew_margin) 30
+set grt(cap_margin) 30
 
 # Timing ECO on the routed database
 set eco(hold_margin) 0.05

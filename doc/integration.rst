@@ -181,28 +181,35 @@ not exist yet.
    * - GDS
      - ``mythen_ec``
      - Assembled layout with the four partitions and their SRAMs
-     - Not produced yet
+     - Built by ``make top-gds`` (first passes, runs/route1.rst); not
+       signed off
    * - GDS
      - ``mythen_leg``
      - Partition layout
-     - Not produced yet
+     - Built by ``make BLOCK=mythen_leg gds``; DRC and LVS clean in its
+       sign-off run, not signed off
    * - LEF
      - ``mythen_ec``, ``mythen_leg``
      - Abstract with pins, supply pins and obstructions
-     - Partition abstract from placement only
+     - Partition abstract from the routed partition (``make views``); the
+       Metal4 obstruction leaves each pin's track open above the pin. The
+       top's own abstract is not written yet
    * - Liberty
      - ``mythen_ec``, ``mythen_leg``
      - Slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
        -40 C)
-     - Partition views from placement only
+     - Partition views from the routed, extracted partition, one corner a
+       session; the top's own views are not written yet
    * - Netlist
      - ``mythen_ec``, ``mythen_leg``
      - Routed Verilog with scan chains and clock tree, without fill cells
-     - Not produced yet
+     - ``build/BLOCK/6_final.v`` of each level
    * - SPEF
      - ``mythen_ec``, ``mythen_leg``
      - Slow with maximum RC, typical, fast with minimum RC
-     - Not produced yet
+     - The flow writes one nominal SPEF a level (``6_final.spef``); the
+       corner SPEFs are those of each level's sign-off run
+       (``parasitics/CORNER.spef``)
 
 Each Liberty view is written in a session with one corner loaded, from
 constraints without a driving cell on the clock port, so its arcs include no

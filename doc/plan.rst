@@ -312,7 +312,9 @@ stand on the south edge as columns of 64.36 x 784.48 um. Signals can cross an
 SRAM only on Metal5. S0 and S2 are placed in R90 with their pins facing east,
 and S1 in R270 with its pins facing west. Each SRAM faces a half column of
 logic of about 180 um, which holds its four lanes. S0 and S1 face each other
-across one logic column, and S1 and S2 stand back to back.
+across one logic column, and S1 and S2 stand back to back, 2.40 um apart: at
+0.44 um the kit's rule NW.b1 (1.8 um of PWell between NWell regions) failed
+along the whole gap (runs/route1.rst).
 
 ::
 
@@ -452,7 +454,8 @@ The partition's width holds the three turned SRAMs and three half columns of
 about 180 um. Its height is the whole number of 3.78 um rows, 248, at which
 the placed cell area fills 53% of the rows outside the SRAM keep-outs: 289,268
 um\ :sup:`2` of 543,722 before scan stitching (runs/place12.rst), and 292,073
-of 542,901 (53.8%) after it, in the placement of runs/route1.rst. The die
+of 541,370 (54.0%) after it and after the SRAM pair's gap was widened to
+2.40 um, in the second pass of runs/route1.rst. The die
 width is two margins of 16.80 um, four partitions and three channels of
 26.88 um. The die height is the partition's height, the south margin of
 15.12 um and a strip of 325.08 um, which gives the 2.5 to 1 aspect ratio and

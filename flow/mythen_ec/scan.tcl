@@ -216,7 +216,8 @@ set ties [dict create]
 foreach leg $legs {
   set pin [[$leg findITerm {scan_in[0]}] getBBox]
   set tie [odb::dbInst_create $block_db $tie_high scan_lockup_tie_[$leg getName]]
-  set net [odb::dbNet_create $block_db scan_lockup_tie_[$leg getName]]
+  # A net takes another name than its driver: Verilog keeps one name space for both
+  set net [odb::dbNet_create $block_db scan_lockup_tie_[$leg getName]_hi]
   [$tie findITerm [lindex $kit(tie_high) 1]] connect $net
   place_above $tie [$pin xCenter] [$pin yMax]
   dict set ties [$leg getName] $net
@@ -281,7 +282,7 @@ for {set k 0} {$k < $chains} {incr k} {
     set scan_in [$leg findITerm "scan_in\[$k\]"]
     set name scan_lockup_[$leg getName]_$k
     set latch [odb::dbInst_create $block_db $lockup_latch $name]
-    set net [odb::dbNet_create $block_db $name]
+    set net [odb::dbNet_create $block_db ${name}_q]
     [$latch findITerm D] connect $previous
     [$latch findITerm GATE_N] connect $core_clock
     [$latch findITerm RESET_B] connect [dict get $ties [$leg getName]]

@@ -9,7 +9,7 @@ LEG_VIEW_SOURCE ?= $(LEG_OUT)/6_final.odb
 TOP_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS)
 VIEW_RUN := BLOCK=mythen_leg NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(LEG_VIEW_SOURCE)
 
-.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-early
+.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-image-final top-early
 
 LEG_VIEW_FILES := $(LEG_VIEWS)/mythen_leg.lef $(foreach corner,slow typ fast,$(LEG_VIEWS)/mythen_leg_$(corner).lib)
 
@@ -24,6 +24,7 @@ top-eco: $(TOP_OUT)/5_2_eco.odb
 top-final: $(TOP_OUT)/6_final.odb
 top-gds: $(TOP_OUT)/6_final.gds
 top-image: $(TOP_OUT)/3_place.png
+top-image-final: $(TOP_OUT)/6_final.png
 
 # Record what the views and each top stage read, as for the partition's stages
 $(LEG_OUT)/inputs/views.txt: $(LEG_VIEW_SOURCE) FORCE
@@ -92,6 +93,9 @@ $(TOP_OUT)/6_final.gds: $(TOP_HASHES)/gds.txt
 
 $(TOP_OUT)/3_place.png: $(TOP_OUT)/3_place.odb
 	$(TOP_RUN) STAGE=3_place xvfb-run -a openroad -no_init -gui -no_splash -exit flow/lib/image.tcl > $(TOP_LOGS)/3_place_image.log 2>&1
+
+$(TOP_OUT)/6_final.png: $(TOP_OUT)/6_final.odb
+	$(TOP_RUN) STAGE=6_final xvfb-run -a openroad -no_init -gui -no_splash -exit flow/lib/image.tcl > $(TOP_LOGS)/6_final_image.log 2>&1
 
 # Hold the placed top's constraints to the specification
 top-early: $(TOP_OUT)/3_place.odb

@@ -80,7 +80,8 @@ Review of the plan
        143 um deep
      - ``scripts/check_floorplan.py`` passes on the placed partition (pins on
        the north edge, window pin order). Flat timing of the window bus in
-       all four contexts has not run yet.
+       all four contexts: see runs/flat_timing.rst, section "Routed, first
+       passes".
    * - DR-8 The logic columns are too dense to route once the tree and the
        SRAM hold cells are added
      - medium
@@ -89,7 +90,10 @@ Review of the plan
        tree.
      - The place stage reports 55.6, 56.0 and 55.1% in the half columns and
        44.2% in the band, and ``scripts/check_floorplan.py`` passes with its
-       60% limit on the columns. Routed overflow has not run yet.
+       60% limit on the columns. Routed (runs/route1.rst, pass 2): global
+       route left 44 overflowing cells, all over the SRAM pair, detailed
+       routing ended with none, and the check fails on the final database
+       with column a at 60.8% after the tree, repair and diodes.
 
 Second review of the plan
 -------------------------
@@ -167,7 +171,10 @@ Faults found in the flow
        placement, and the adder tree's registers above their half columns.
        Each SRAM faces a half column of about 180 um.
      - The global-route probe (``make congestion``) reports an overflow of
-       78. Routed overflow has not run yet.
+       78. Routed (runs/route1.rst): 59 overflowing cells at global route in
+       the first pass and 44 in the second, all over S1 and S2, caused by the
+       supply stacks to the SRAMs' Metal4 bars; detailed routing converged to
+       no violation in both passes.
    * - F-2 Buffers added by placement and repair had unconnected supply pins
      - high
      - ``global_connect`` at the end of the place stage of both levels

@@ -156,7 +156,8 @@ set sta_gated_clock_checks_enabled 1
 proc has_loads {name} {
   set pin [get_pins -quiet $name]
   set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-  if {$net eq ""} {
+  # A pin on no net comes back as NULL
+  if {$net eq "" || $net eq "NULL"} {
     return 0
   }
   set loads 0

@@ -63,8 +63,16 @@ reason = "scan chains and lockup latches are stitched after placement; the RTL t
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n"]
+to = ["u_reset_sync*"]
 modes = ["func"]
-reason = "core reset is asserted asynchronously and enters a two-stage synchronizer without reset"
+reason = "core reset is asserted asynchronously and enters the top's two-stage synchronizer without reset"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_leg*"]
+modes = ["func"]
+reason = "core reset also goes straight to each partition's core_rst_n pin; the partition's own two-stage synchronizer is judged in the partition's sign-off run"
 
 [[crossing]]
 scheme = "reset"
@@ -72,28 +80,30 @@ from = ["reg_rst_n"]
 modes = ["func"]
 reason = "register reset is asserted asynchronously and released through a reset synchronizer"
 
+# The names are those of the routed netlist, where synthesis has dropped the module prefix
+# of these registers
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_bridge.request"]
+from = ["request"]
 modes = ["func"]
 reason = "four-phase request from reg_clk into the core"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_reg_core.ack"]
+from = ["ack"]
 modes = ["func"]
 reason = "four-phase acknowledge from the core into reg_clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_bridge.write", "u_reg_bridge.addr", "u_reg_bridge.wdata", "u_reg_bridge.request_tag"]
+from = ["held_write", "held_addr", "held_wdata", "request_tag"]
 gated_by = ["u_reg_core.u_request_sync*"]
 modes = ["func"]
 reason = "request fields are held while the request is high and copied once the synchronized request is seen"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_reg_core.rdata", "u_reg_core.ack_tag"]
+from = ["rdata", "ack_tag"]
 gated_by = ["u_reg_bridge.u_ack_sync*"]
 modes = ["func"]
 reason = "read data and tag are held while the acknowledge is high and captured once the synchronized acknowledge is seen"

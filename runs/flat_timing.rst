@@ -14,8 +14,8 @@ serves all three corners. Every figure below is therefore an estimate.
 
 The sign-off form of the check, ``make flat-timing``, reads each level's
 ``layout/final.v`` and extracted ``parasitics/CORNER.spef`` from its sign-off
-run. It was not run, because no full sign-off run exists yet. It fails at once
-with ``FAIL missing partition netlist: build/signoff/mythen_leg/layout/final.v``.
+run. Its first run on the routed levels is in "Routed, first passes" at the
+end of this record.
 
 How the design is timed
 -----------------------
@@ -197,3 +197,105 @@ arrival over the registers of both levels, while the top's own sign-off run
 counts its own registers alone. With ideal clocks the two are the same. With a
 built tree they can differ by the spread between the top's and the
 partitions' registers.
+
+Routed, first passes
+--------------------
+
+Run: ``make flat-timing FLAT_JOBS=3`` on the sign-off runs of the second pass
+in runs/route1.rst: the partition's ``build/signoff/mythen_leg`` and the
+top's ``build/signoff/mythen_ec``, routed netlists, SPEF extracted by the
+sign-off runs for each corner, clocks propagated through both trees. One
+partition netlist and its SPEF stand in all four contexts, u_leg2 and u_leg3
+mirrored. Its first try stopped in every session with ``Error:
+flat_timing.tcl, 186 invalid command name "NULL"``: a driver pin on no net
+came back as ``NULL``. The script now counts such a pin as unloaded, and the
+second try ran all six sessions. It fails, since both setup and hold miss
+(``FLAT TIMING FAIL in func slow, func fast, func typ, shift fast, shift
+typ``)::
+
+    mode   corner  setup_wns_ns  setup_tns_ns  setup_failing  hold_wns_ns  hold_tns_ns  hold_failing  unannotated
+    func   slow    -1.132        -14.536       17             0.010        0.000        0             0
+    func   fast    1.508         0.000         0              -0.021       -0.114       13            0
+    func   typ     1.054         0.000         0              -0.011       -0.021       3             0
+    shift  slow    4.780         0.000         0              0.010        0.000        0             0
+    shift  fast    6.264         0.000         0              -0.021       -0.114       13            0
+    shift  typ     5.741         0.000         0              -0.011       -0.021       3             0
+
+Every net had parasitics. The 17 setup misses at the slow corner are the
+top's own paths from the partitions' estimates to ``cnv_clean*``, the same
+that the top's sign-off run reports (-1.132 ns). The hold misses at the fast
+and typical corners are the top's ``cnv_clean0`` and ``cnv_clean2`` outputs
+against their 1.10 ns output hold requirement, by at most 0.021 ns; the top's
+sign-off run reports hold met at every corner; where the two differ on these
+ports was not looked into. Inside each context, the worst paths are the
+partition's own: +0.281 ns setup at the slow corner, as in the partition's
+sign-off run, and hold down to +0.022 ns at the fast corner, against +0.030
+ns in the partition's run alone.
+
+Worst slack of each context by port group, func mode, slow and fast corners
+(ns; "inside" is the partition's own paths; the reset group has no hold
+check in func mode). Taken from ``build/flat/flat_timing.txt``, which the
+script writes; the shift rows and the endpoint names are in that file::
+
+    mode   corner context group         setup     hold
+    func   slow  u_leg0  window        1.221    0.457
+    func   slow  u_leg0  control       2.989    0.925
+    func   slow  u_leg0  estimate      2.818    1.134
+    func   slow  u_leg0  read_data     2.055    2.646
+    func   slow  u_leg0  scan          1.037    1.450
+    func   slow  u_leg0  reset         3.794     none
+    func   slow  u_leg0  inside        0.281    0.089
+    func   slow  u_leg1  window        1.490    0.266
+    func   slow  u_leg1  control       2.686    0.237
+    func   slow  u_leg1  estimate      2.665    1.167
+    func   slow  u_leg1  read_data     2.864    1.924
+    func   slow  u_leg1  scan          1.131    1.353
+    func   slow  u_leg1  reset         3.881     none
+    func   slow  u_leg1  inside        0.281    0.098
+    func   slow  u_leg2  window        1.554    0.454
+    func   slow  u_leg2  control       2.408    0.457
+    func   slow  u_leg2  estimate      2.142    1.050
+    func   slow  u_leg2  read_data     0.886    2.251
+    func   slow  u_leg2  scan          1.079    1.363
+    func   slow  u_leg2  reset         3.943     none
+    func   slow  u_leg2  inside        0.281    0.085
+    func   slow  u_leg3  window        1.558    0.512
+    func   slow  u_leg3  control       2.380    0.414
+    func   slow  u_leg3  estimate      1.605    1.003
+    func   slow  u_leg3  read_data     0.009    2.752
+    func   slow  u_leg3  scan          0.396    1.238
+    func   slow  u_leg3  reset         3.837     none
+    func   slow  u_leg3  inside        0.281    0.082
+    func   fast  u_leg0  window        5.066    0.172
+    func   fast  u_leg0  control       5.601    0.298
+    func   fast  u_leg0  estimate      5.420    0.417
+    func   fast  u_leg0  read_data     5.263    0.934
+    func   fast  u_leg0  scan          2.541    0.498
+    func   fast  u_leg0  reset         6.073     none
+    func   fast  u_leg0  inside        4.497    0.026
+    func   fast  u_leg1  window        5.129    0.101
+    func   fast  u_leg1  control       5.579    0.062
+    func   fast  u_leg1  estimate      5.403    0.409
+    func   fast  u_leg1  read_data     5.536    0.675
+    func   fast  u_leg1  scan          2.591    0.451
+    func   fast  u_leg1  reset         6.139     none
+    func   fast  u_leg1  inside        4.497    0.034
+    func   fast  u_leg2  window        4.846    0.162
+    func   fast  u_leg2  control       5.434    0.108
+    func   fast  u_leg2  estimate      5.176    0.397
+    func   fast  u_leg2  read_data     4.913    0.820
+    func   fast  u_leg2  scan          2.554    0.462
+    func   fast  u_leg2  reset         6.187     none
+    func   fast  u_leg2  inside        4.497    0.028
+    func   fast  u_leg3  window        4.852    0.192
+    func   fast  u_leg3  control       5.412    0.084
+    func   fast  u_leg3  estimate      4.965    0.386
+    func   fast  u_leg3  read_data     4.554    1.042
+    func   fast  u_leg3  scan          1.624    0.451
+    func   fast  u_leg3  reset         6.105     none
+    func   fast  u_leg3  inside        4.497    0.022
+
+The window group's worst setup paths end on the partitions' lane inputs,
+with 1.22 to 1.56 ns to spare at the slow corner. The smallest margins at a
+partition edge are the read data from ``u_leg3`` (+0.009 ns at the slow
+corner) and its scan outputs (+0.396 ns).

@@ -62,6 +62,42 @@ run did not reach that figure.
      - 98 (leg)
      - -
      - 291,933 (leg), 256,961 (top)
+   * - ``route1.rst``, pass 1, mythen_leg
+     - 29f9f15
+     - GDS, sign-off run
+     - -1.189 (extracted)
+     - -4.765
+     - +0.046
+     - 59
+     - 1,194
+     - 314,461
+   * - ``route1.rst``, pass 1, mythen_ec
+     - 29f9f15
+     - GDS, sign-off run stopped in DRC
+     - +0.414 (global route)
+     - 0
+     - +0.052 (global route)
+     - 4
+     - 6 (router)
+     - -
+   * - ``route1.rst``, pass 2, mythen_leg
+     - 9f5b0c1
+     - GDS, sign-off run
+     - +0.281 (extracted)
+     - 0
+     - +0.030
+     - 44
+     - 0
+     - 314,483
+   * - ``route1.rst``, pass 2, mythen_ec
+     - abe5ae6
+     - GDS, sign-off run
+     - -1.132 (extracted)
+     - -14.54
+     - met (sign-off); -0.021 (flat timing)
+     - 2 (report), 0 (summary)
+     - 0 (router), 4 shorts
+     - -
 
 Other records: ``lanes.rst`` (lane count from the first synthesis) and
 ``mutants.rst`` (mutant survivors and coverage).

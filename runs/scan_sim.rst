@@ -4,24 +4,13 @@ Scan shift and reset simulation at gate level
 Runs: ``make scan-sim-leg reset-x-leg scan-sim-bad reset-x-bad scan-sim-top
 reset-x-top`` (``flow/sim.mk``), one thread for each simulation. Icarus
 Verilog 13.0 ran the netlists with the kit's cell models and the SRAM's timing
-model. No final netlist existed yet, so the script wrote each netlist from the
-newest database with OpenROAD's ``write_verilog``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Block
-     - Database
-     - Stage
-     - Cells
-   * - ``mythen_leg``
-     - ``build/mythen_leg/4_cts.odb``
-     - clock tree
-     - 22,608
-   * - ``mythen_ec``
-     - ``build/mythen_ec/3_place.odb``
-     - placement, with the four partitions as blocks
-     - 15,489 of its own, 105,917 with the partition netlist in all four places
+model. The figures below are from the routed netlists of the second pass in
+runs/route1.rst, ``build/mythen_leg/6_final.v`` (commit 9f5b0c1) and
+``build/mythen_ec/6_final.v`` (commit abe5ae6). The top is linked with the
+partition netlist in all four places: 105,917 cells in all at placement,
+and 9,387 scan flip-flops and 32 lockup latches once routed. An earlier run on
+the clock-tree partition and the unstitched placed top is summarized at the
+end.
 
 How the checks work
 -------------------
@@ -116,42 +105,62 @@ access logic clears itself while ``coef_req`` is 0.
 Top level
 ---------
 
-The top level has no scan stitching yet. Its own 2,359 flip-flops have ``SCD``
-and ``SCE`` unconnected, chains 0 to 7 run from ``scan_in[k]`` straight
-through chain k of ``u_leg0`` to ``u_leg3``, and ``scan_out[8]`` is tied low.
-Both top targets therefore fail, as they must::
+Every chain was traced through the lockup latches and the partitions and
+shifted without a fault. Chain k runs through the top's own flip-flops of
+chain k, then a latch and chain k of each partition in turn; chain 8 holds
+the ``reg_clk`` flip-flops::
 
-    FAIL  connected inputs: 4718 cell inputs unconnected (SCD 2359, SCE 2359)
-    FAIL  chain 8 structure: 0 flip-flops, 0 latches, 0 inversions, tied by ...
-    FAIL  lockup latches: 0 of 32 partition entries behind a latch, first without chain 0 into u_leg0
+    PASS  coverage: 9387 scan flip-flops, 0 on no chain, 0 on several
+    PASS  scan enable: 9387 of 9387 chain flip-flops on scan_en
+    PASS  lockup latches: 32 of 32 partition entries behind a latch
+    chain  traced  measured  compared  unknown  wrong  result
+        0    1159      1159      1260        0      0  PASS
+        1    1164      1164      1255        0      0  PASS
+        2    1161      1161      1258        0      0  PASS
+        3    1165      1165      1254        0      0  PASS
+        4    1159      1159      1260        0      0  PASS
+        5    1164      1164      1255        0      0  PASS
+        6    1164      1164      1255        0      0  PASS
+        7    1164      1164      1255        0      0  PASS
+        8      87        87      2332        0      0  PASS
+    SCAN PASS
 
-TOP_SCAN_RESULT
+Chain 8 holds the second stage of the ``reg_rst_n`` synchronizer. Before the
+RTL change of commit d867194, shifting a 0 through it would have cleared the
+36 register flip-flops that it resets in the middle of the shift. The
+synchronizer now passes ``reg_rst_n`` straight through in test mode, and the
+bench holds ``reg_rst_n`` high, so chain 8 shifts clean.
 
-In the reset run the floating ``SCE`` pins make the scan multiplexer of every
-top flip-flop unknown, so ``cnv_valid``, ``reg_ack`` and ``reg_rdata`` stay
-unknown after both resets::
+The reset run asserts both resets for their minimum lengths. After them every
+control output was known at every sample::
 
-    FAIL  cnv_valid known: 1 bits, 273 unknown samples, 0 bits toggled, first cnv_valid at 86.100 ns
-    FAIL  reg_ack known: 1 bits, 267 unknown samples, 1 bits toggled, first reg_ack at 116.320 ns
-    FAIL  reg_rdata known: 32 bits, 8544 unknown samples, 32 bits toggled, first reg_rdata[31] at 116.320 ns
+    PASS  cnv_valid known: 1 bits, 0 unknown samples, 0 bits toggled
+    PASS  reg_ack known: 1 bits, 0 unknown samples, 0 bits toggled
+    PASS  reg_rdata known: 32 bits, 0 unknown samples, 0 bits toggled
+    RESET-X PASS
 
-A trial copy of the same netlist with every ``SCE`` tied to ``scan_en`` and
-every ``SCD`` to 0, kept under ``build/sim`` only, passed all three, which
-places the cause in the missing stitching.
+The first routed top netlist (first pass of runs/route1.rst) did not compile
+in Icarus: the scan stitching had given each lockup latch and its output net
+the same name, and each tie cell too::
+
+    build/mythen_ec/6_final.v:273253: error: 'scan_lockup_tie_u_leg0' has already been declared in this scope.
+
+The nets are now named with ``_q`` and ``_hi``.
+
+Earlier run
+-----------
+
+On the clock-tree partition (``4_cts``) and the placed top before its chains
+were stitched, the partition passed as above, and both top targets failed, as
+they had to: 4,718 cell inputs unconnected (``SCD`` and ``SCE`` of the top's
+flip-flops), no chain 8 and no lockup latches, and in the reset run
+``cnv_valid``, ``reg_ack`` and ``reg_rdata`` unknown behind the floating scan
+multiplexers.
 
 Open points
 -----------
 
-The top targets must be run again once the top is stitched, and both levels
-once the final netlists exist.
-
-In the top netlist 36 register-domain flip-flops take their asynchronous reset
-from ``u_reg_bridge.rst_n``, the second stage of the ``reg_rst_n``
-synchronizer, which is itself a scan flip-flop. If the stitching puts it on
-chain 8, every 0 that is shifted through it clears those 36 flip-flops in the
-middle of the shift. The shift simulation of the stitched top will show this
-as wrong bits on chain 8.
-
 Not checked: shift at the slow or fast corner with real delays. The clock
 tree's skew and the hold margins of the chains are left to static timing in
-shift mode.
+shift mode, where both sign-off runs and flat timing find shift hold met
+inside the partitions and on the chains (runs/flat_timing.rst).

@@ -59,3 +59,23 @@ above. The other loads the pass phase on every read instead of only at a start
 (``leg_sequencer.sv``, ``read_issue & start`` stuck at 1). The top holds
 ``seq_phase`` from one start to the next, so the partition loads the same
 value again, and no run can tell.
+
+After the RTL freeze
+--------------------
+
+The mutants ran again after the last RTL change (commit d867194, the reset
+synchronizer's test-mode bypass), in ``signoff run signoff/mythen_ec.toml
+--only lock,design,bench,coverage,mutants`` and in both sign-off runs of the
+second pass in runs/route1.rst. The top caught 28 of 30 in the draw of all
+modules and 18 of 20 in the control draw, as before. Its survivors were the
+sign store's tag bit inverted at Q, ``access_pair[PAIR_BITS-1:1] == s`` stuck
+at 1 in the SRAM select of ``mythen_leg.sv``, the ``ack_low`` clear in
+``ec_reg_bridge.sv`` stuck at 0, and ``read_issue & start`` inverted in
+``leg_sequencer.sv``. The partition's own run left ``gen_sram[0].enable``
+stuck at 1 and ``read_issue & start`` stuck at 1. They are of the kinds
+listed above, and no new test was written for them in this pass.
+
+Coverage in the same run: 100% of 431 lines and 99.5% of 203 branches. The
+one branch not taken is the test-mode side of ``mythen_reset_sync.sv`` line
+25, since the bench never sets ``test_mode``; the gate-level scan bench of
+runs/scan_sim.rst does.

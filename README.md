@@ -140,7 +140,7 @@ commit 8b3ef67, with another sign-off run beside it.
 clean checkout to GDS, runs `signoff run` at both levels, then flat timing,
 the IR sum, the scan and reset simulations of both levels and the floorplan
 check on both routed databases, and fails if any of them fails. The second
-pass in runs/route1.rst took about 35 minutes for the partition and 30 for the
+pass in runs/route1.rst took about 35 minutes for the partition and 20 for the
 top on seven threads, and the sign-off runs 13 and more than 30 minutes.
 
 | Command | Result |

@@ -424,7 +424,18 @@ The top's sign-off run (``signoff run signoff/mythen_ec.toml -j 8
   signoff/mythen_ec.toml --only crossings`` passes; the full run was not
   repeated.
 
-The top's DRC deck had not finished when this record was first committed.
+The top's DRC deck (the kit's rules, run flat on the assembled GDS) had not
+finished when this record was committed: seven of its eight parts were done
+within 17 minutes, and the eighth (``extra4.drc``) was still running after 75
+minutes, so the run wrote no report and gave no verdict. The finished parts'
+marker files hold three markers: two of M4.b (Metal4 spacing) at the north
+edge pins at x 1524.6 and 1602.1 um, where the shorts are, and one of M3.d at
+(644.55, 950.78) um, 1.6 um below u_leg0's north edge. These were read from
+the parts' ``.lyrdb`` files, not from a sign-off verdict. Its IR check had finished: worst static drop 11.5 mV on
+VDD (0.96% of 1.2 V) and 2.93 mV on VSS, at 97.9 mW in all, from
+``ir/VDD.log`` and ``ir/VSS.log`` of the run. With the partition's 0.069%
+that adds to 1.03% on VDD against the 3% limit; ``make ir-sum``, which reads
+both runs' reports, has not run.
 
 Scan and reset simulation of the routed netlists (``make scan-sim-leg
 reset-x-leg scan-sim-top reset-x-top``) are in runs/scan_sim.rst.

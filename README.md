@@ -26,8 +26,9 @@ and `doc/integration.rst` is for chip integration.
 
 The design is **not signed off**. Both levels have been taken through scan
 stitching, clock trees, routing, fill and GDS, and `signoff run` has run in
-full at the partition and at the top but for its DRC deck, which had not
-finished at this commit; every miss found stands in `signoff/pending`. The figures
+full at the partition, and at the top but for one rule set of its DRC deck,
+which had not finished after 75 minutes at this commit; every miss found
+stands in `signoff/pending`. The figures
 below are from the second pass in runs/route1.rst, built at commit 9f5b0c1 (partition) and abe5ae6 (top).
 
 **RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The outline that 53%
@@ -61,9 +62,9 @@ finding or a failing test.
 | Top hold, extracted | slack 0 | met at every corner | same |
 | Top slew and capacitance, slow corner | the kit's and the SDC's limits | 150 and 158 pins over, on the window bus and partition-edge nets | same |
 | Top routing and LVS | no short | router 0 violations; 4 shorts at north-edge pins (1 in LVS) | same |
-| Top DRC | no marker | not finished at this commit | same |
+| Top DRC | no marker | no verdict: one of the deck's eight parts had not finished after 75 minutes; the other seven hold 3 markers (2 Metal4 spacing at the north-edge shorts, 1 Metal3 area) | same |
 | Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup -1.132 ns (func, slow); hold -0.021 ns on `cnv_clean0` (func, fast); inside each context +0.281 / +0.022 ns | runs/flat_timing.rst |
-| Static IR drop, sum of both levels | 3% | partition 0.069% (sign-off run); top run not finished at this commit | `make ir-sum` |
+| Static IR drop, sum of both levels | 3% | 0.069% (partition) + 0.96% (top, 11.5 mV on VDD) = 1.03%, read from the two sign-off runs' IR logs; `make ir-sum` not run, since the top's report was not written yet | sign-off runs |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | runs/scan_sim.rst |
 | Four-state reset, control outputs | none unknown | all known at both levels | runs/scan_sim.rst |
 | Channels between partitions | 30 um | 26.88 um | runs/place12.rst |
@@ -81,8 +82,9 @@ Sign-off misses, each a row in `signoff/pending` with its figure:
   four partitions; four shorts where north-edge pins meet the strip's supply
   shapes, one of them in LVS; `equiv` and `rtl` find no partner for the 32
   lockup latches in front of the partitions' scan inputs.
-- Top: the DRC deck of the top's sign-off run had not finished at this
-  commit, so neither its markers nor the IR sum are known yet.
+- Top: one rule set of the DRC deck of the top's sign-off run was still
+  running after 75 minutes at this commit, so the top's DRC markers are not
+  known, the run wrote no report, and `make ir-sum` has not run on it.
 
 Other open points:
 

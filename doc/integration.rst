@@ -54,7 +54,8 @@ partition pin is on its north edge, and the partition's abstract blocks every
 layer up to TopMetal1, so the top routes its signals in the strip above the
 partitions and in the channels. The strip is 325.08 um high. Its first row,
 right above the partitions, holds no cells, so that the router reaches the
-partition pins freely.
+partition pins freely, and its rows end 3.78 um below the north edge, so that
+no supply shape of the block comes near the north pins.
 
 The partition's ``core_clk`` pin is not at the middle of its edge. It lies in
 the pin group above the partition's middle SRAMs, at about x = 529 um from the

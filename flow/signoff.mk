@@ -27,5 +27,6 @@ signoff-runs:
 	exit $$status
 
 signoff-scripts: flat-timing ir-sum scan-sim-leg scan-sim-top reset-x-leg reset-x-top
+	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_ec build/mythen_ec/6_final.odb

@@ -323,10 +323,16 @@ def check_leg(block):
     regions = {"column_a": (keepouts[0][2], core[1], keepouts[1][0], band_y),
                "column_b": (keepouts[2][2], core[1], keepouts[3][0] if len(keepouts) > 3 else core[2], band_y),
                "band": (core[0], band_y, core[2], core[3])}
+    # The column limit holds before the clock tree, whose buffers and repairs come on top
+    tree_built = any(inst.getName().startswith("clkbuf_") for inst in block.getInsts())
     for name, region in regions.items():
         inside = sum(overlap_area(box_microns(inst.getBBox()), region) for inst in cells)
         density = 100.0 * inside / ((region[2] - region[0]) * (region[3] - region[1]))
         limit = LEG_COLUMN_MAX if name.startswith("column") else 100.0
+        if tree_built and name.startswith("column"):
+            print(f"NOTE  density_{name}: {density:.1f}%, not held to the {limit}% limit, which applies "
+                  f"before the clock tree; run this check on the placed database for it", flush=True)
+            continue
         check(f"density_{name}", density <= limit, f"{density:.1f}%, limit {limit}%")
 
 

@@ -55,10 +55,10 @@ gds = "build/mythen_leg/6_final.gds"
 lib = { slow = "build/mythen_leg/views/mythen_leg_slow.lib", typical = "build/mythen_leg/views/mythen_leg_typ.lib", fast = "build/mythen_leg/views/mythen_leg_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "mythen_leg/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains and lockup latches are stitched after placement; the RTL ties scan_out[8] low"
+reason = "scan chains and lockup latches are stitched after placement, so each partition's scan_in pins are driven from the top's chains; the RTL ties scan_out[8] low. With scan_en at 0 a partition reads no scan_in pin, which its own equiv and rtl checks cover, so those pins are held at 0 in both netlists"
 
 [[crossing]]
 scheme = "synchroniser"

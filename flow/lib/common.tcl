@@ -63,7 +63,37 @@ proc read_libraries {} {
 proc read_timing {} {
   global flow kit
   read_sdc $flow(sdc)
-  source $kit(rc)
+  read_wire_model
+}
+
+# Set each corner's wire model from the platform's, with the kit's corrections
+proc read_wire_model {} {
+  global kit
+  set handle [open $kit(rc)]
+  set text [read $handle]
+  close $handle
+  foreach corner $kit(corners) {
+    set scale [dict get $kit(rc_scale) $corner]
+    set layers 0
+    foreach line [split $text \n] {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> layer resistance capacitance]} {
+        if {[dict exists $kit(rc_capacitance) $layer]} {
+          set capacitance [dict get $kit(rc_capacitance) $layer]
+        }
+        set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+        incr layers
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)\s*$} $line -> kind resistance capacitance]} {
+        set_wire_rc -corner $corner $kind -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+      } elseif {[regexp {^\s*set_layer_rc\s+-via\s+(\S+)\s+-resistance\s+(\S+)\s*$} $line -> via resistance]} {
+        set_layer_rc -corner $corner -via $via -resistance $resistance
+      } elseif {[regexp {^\s*(set_|source)} $line]} {
+        error "read_wire_model: line not understood in $kit(rc): $line"
+      }
+    }
+    if {$layers < 5} {
+      error "read_wire_model: $layers layers in $kit(rc), five expected"
+    }
+  }
 }
 
 # Open the database that an earlier stage wrote

@@ -75,6 +75,58 @@ while {$removed} {
     set removed 1
   }
 }
+
+# Move far registers from upper tree nets to a leaf buffer
+# The builder hangs some registers on nets that also drive leaf buffers. One such net
+# crossed the SRAM pair to a register 400 um from its driver, whose clock slew then broke
+# the 150 ps limit. repair_clock_nets fixed that wire but spread the arrivals by 0.84 ns.
+if {[info exists cts(max_sink_distance)]} {
+  set limit [ord::microns_to_dbu $cts(max_sink_distance)]
+  set moved 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match clknet* [$net getName]]} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set buffers {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      if {[string match clkbuf* [[$iterm getInst] getName]]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $buffers]} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+      set best ""
+      set best_distance 0
+      foreach buffer $buffers {
+        set output_net [[$buffer findITerm X] getNet]
+        if {$output_net eq "NULL" || [llength [$output_net getITerms]] > 8} continue
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($x - $bx) + abs($y - $by)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $output_net
+          set best_distance $distance
+        }
+      }
+      if {$best eq ""} {
+        puts "4_cts: [[$iterm getInst] getName] hangs far from [$net getName], and no leaf buffer has room"
+        continue
+      }
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+      puts [format "4_cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] [$net getName] \
+        [$best getName] [ord::dbu_to_microns $best_distance]]
+    }
+  }
+  puts "4_cts: $moved registers moved to leaf buffers"
+}
 estimate_parasitics -placement
 report_clock_arrivals 4_cts_taps
 

@@ -13,10 +13,17 @@ write_verilog $output/6_final.v
 write_verilog -include_pwr_gnd $output/6_final_pg.v
 write_sdc $output/6_final.sdc
 
-# Extract and time each corner
+# Extract once, then scale the capacitance for each timing corner as sign-off does
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
 write_spef $output/6_final.spef
+# adjust_rc scales the extracted values, not the last adjusted ones.
+foreach corner $kit(corners) {
+  set scale [dict get $kit(rc_scale) $corner]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $output/6_final_$corner.spef
+  read_spef -corner $corner $output/6_final_$corner.spef
+}
 report_slack 6_final current
 report_hold 6_final
 report_clock_arrivals 6_final

@@ -18,17 +18,52 @@ global_route -congestion_report_file $output/reports/5_1_grt_congestion.rpt \
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before_repair current
 report_hold 5_1_grt_before_repair
+# Repair setup, removing chains of rebuffer cells and sizing again
+# Setup repair strung 52 rebuffer cells in series on a side path of the partition's
+# coefficient select, which then came out 2.5 ns late once placed and routed.
+proc repair_setup {round} {
+  global grt
+  repair_timing -setup -skip_pin_swap -setup_margin $grt(setup_margin) -max_passes 200
+  set chained {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+      lappend chained [$inst getName]
+    }
+  }
+  puts "5_1_grt: round $round, [llength $chained] rebuffer cells driven by another rebuffer cell"
+  if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_pin_swap -skip_buffering -setup_margin $grt(setup_margin) -max_passes 200
+  }
+}
+
+# Legalise and reroute the nets that repair changed
+proc reroute {} {
+  global output
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
 # Repair slew and capacitance first: routed detours round the SRAMs lengthen some nets
 # beyond what the placement estimate gave, and setup repair does not buffer them
 repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
-repair_timing -setup -skip_pin_swap -setup_margin $grt(setup_margin) -max_passes 200
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
-global_route -start_incremental
-detailed_placement
-check_placement -verbose
-global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/5_1_grt_congestion.rpt
+repair_setup 1
+reroute
+report_slack 5_1_grt_round_1 global_routing
 
-estimate_parasitics -global_routing
+# Repair again on the rerouted nets, since repair estimates the nets it changes from placement
+repair_setup 2
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
+reroute
+
 report_slack 5_1_grt global_routing
 report_hold 5_1_grt
 report_design_area

@@ -4,6 +4,14 @@ set kit(platform) $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit(tech_lef) $kit(platform)/lef/sg13g2_tech.lef
 set kit(cell_lef) $kit(platform)/lef/sg13g2_stdcell.lef
 set kit(rc) $kit(platform)/setRC.tcl
+
+# Wire capacitance for estimates
+# The platform's Metal5 value (0.086 fF/um) is from sparse correlation designs. Fitted
+# to the extracted nets of both routed levels (runs/route2.rst), Metal5 carries 0.20 fF/um.
+# Sign-off extracts the slow corner with 12% more and the fast corner with 12% less
+# capacitance than nominal, so the estimates do the same.
+set kit(rc_capacitance) {Metal5 2.0E-04}
+set kit(rc_scale) {slow 1.12 typ 1.0 fast 0.88}
 set kit(site) CoreSite
 
 # Liberty by corner

@@ -80,7 +80,9 @@ proc open_pin_columns {file} {
 if {$view eq "lef"} {
   read_db $source
   write_abstract_lef -bloat_occupied_layers $views/$block.lef
-  open_pin_columns $views/$block.lef
+  if {$block eq "mythen_leg"} {
+    open_pin_columns $views/$block.lef
+  }
   puts "views: wrote $views/$block.lef"
   exit
 }

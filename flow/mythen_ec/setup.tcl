@@ -27,7 +27,7 @@ set synth(abc_load_ff) 6
 # Partition views
 set partition(cell) mythen_leg
 set partition(lef) build/mythen_leg/views/mythen_leg.lef
-foreach corner {slow fast} {
+foreach corner {slow typ fast} {
   set partition(lib,$corner) build/mythen_leg/views/mythen_leg_$corner.lib
   set latency build/mythen_leg/views/mythen_leg_$corner.latency
   if {[file exists $latency]} {
@@ -56,7 +56,10 @@ for {set k 0} {$k < 4} {incr k} {
 }
 set die_width [format %.2f [expr {2 * $floorplan(margin) + 4 * $leg_width + 3 * $floorplan(channel)}]]
 set floorplan(die) [list 0 0 $die_width $floorplan(die_height)]
-set floorplan(core) $floorplan(die)
+# The rows stop one row below the north edge. With rows up to the edge, the stacks from the
+# top row's rail to the TopMetal1 straps met the north pins on Metal4 (four shorts).
+set floorplan(north_margin) 3.78
+set floorplan(core) [list 0 0 $die_width [format %.2f [expr {$floorplan(die_height) - $floorplan(north_margin)}]]]
 
 # Register blocks in the strip: estimates in one row, the window driver at the middle,
 # the sign stores at the west end (x, y and row width, in microns)
@@ -102,13 +105,15 @@ set cts(buffer_distance) 100
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
 set cts(setup_margin) 0.05
-set cts(hold_margin) 0.05
+# Fast-corner hold fell by 0.051 ns from global route to the extracted layout, to +0.008 ns,
+# and flat timing read the cnv_clean outputs up to 0.021 ns worse than the top alone
+set cts(hold_margin) 0.1
 
 # Repair at global route
-# Routed and extracted, the partition's worst path came out 0.56 ns slower than at global
-# route, and four nets beyond the slew limit; the top had 303 pins over the slew limit.
-# Repair at global route keeps that margin at both levels.
-set grt(setup_margin) 0.5
+# With the kit's corrected wire model, the routed database's estimate reads 0.4 to 0.6 ns
+# worse than sign-off's extracted setup slack at both levels, so a small margin serves.
+# Slew and capacitance keep their margin for nets that routing lengthens.
+set grt(setup_margin) 0.1
 set grt(slew_margin) 30
 set grt(cap_margin) 30
 

@@ -9,7 +9,11 @@ LEG_VIEW_SOURCE ?= $(LEG_OUT)/6_final.odb
 TOP_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS)
 VIEW_RUN := BLOCK=mythen_leg NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(LEG_VIEW_SOURCE)
 
-.PHONY: views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-image-final top-early
+TOP_VIEWS := $(TOP_OUT)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/mythen_ec.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/mythen_ec_$(corner).lib)
+TOP_VIEW_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(TOP_OUT)/6_final.odb
+
+.PHONY: top-views views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-image-final top-early
 
 LEG_VIEW_FILES := $(LEG_VIEWS)/mythen_leg.lef $(foreach corner,slow typ fast,$(LEG_VIEWS)/mythen_leg_$(corner).lib)
 
@@ -51,6 +55,18 @@ $(LEG_VIEWS)/mythen_leg.lef: $(LEG_OUT)/inputs/views.txt
 $(LEG_VIEWS)/mythen_leg_%.lib: $(LEG_OUT)/inputs/views.txt
 	@mkdir -p $(LEG_OUT)/logs
 	$(VIEW_RUN) VIEW=$* $(OPENROAD) flow/lib/views.tcl > $(LEG_OUT)/logs/views_$*.log 2>&1
+
+# Write the top's abstract and timing views for chip integration, as for the partition
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_HASHES)/views.txt: $(TOP_OUT)/6_final.odb FORCE
+	$(call write_inputs,mythen_ec,views,VIEW_SOURCE=$(TOP_OUT)/6_final.odb)
+
+$(TOP_VIEWS)/mythen_ec.lef: $(TOP_HASHES)/views.txt
+	$(TOP_VIEW_RUN) VIEW=lef $(OPENROAD) flow/lib/views.tcl > $(TOP_LOGS)/views_lef.log 2>&1
+
+$(TOP_VIEWS)/mythen_ec_%.lib: $(TOP_HASHES)/views.txt
+	$(TOP_VIEW_RUN) VIEW=$* $(OPENROAD) flow/lib/views.tcl > $(TOP_LOGS)/views_$*.log 2>&1
 
 # Run the top's stages with the partition's views
 $(TOP_OUT)/1_synth.v: $(TOP_HASHES)/synth.txt

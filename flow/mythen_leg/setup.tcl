@@ -72,9 +72,10 @@ set cts(setup_margin) 0.05
 set cts(hold_margin) 0.05
 
 # Repair at global route
-# Routed and extracted, the partition's worst path came out 0.56 ns slower than at global
-# route, and four nets beyond the slew limit: repair at global route keeps that margin.
-set grt(setup_margin) 0.5
+# With the kit's corrected wire model, the routed database's estimate reads 0.4 to 0.6 ns
+# worse than sign-off's extracted setup slack at both levels, so a small margin serves.
+# Slew and capacitance keep their margin for nets that routing lengthens.
+set grt(setup_margin) 0.1
 set grt(slew_margin) 30
 set grt(cap_margin) 30
 
@@ -83,4 +84,5 @@ set eco(hold_margin) 0.05
 set eco(max_buffer_percent) 2
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set cts(sram_lead) 0.4
+set cts(max_sink_distance) 150
 set droute(iterations) 64

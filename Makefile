@@ -9,7 +9,7 @@ HASHES := $(OUT)/inputs
 
 export BLOCK NUM_THREADS
 
-.PHONY: synth floorplan place cts grt congestion route eco final gds image trial clean-block FORCE
+.PHONY: synth floorplan place cts grt congestion route eco final gds image image-final trial clean-block FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -22,6 +22,7 @@ eco: $(OUT)/5_2_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
 image: $(OUT)/3_place.png
+image-final: $(OUT)/6_final.png
 
 # Route one turned SRAM alone, to prove its pin access
 trial:
@@ -93,6 +94,10 @@ $(OUT)/6_final.gds: $(HASHES)/gds.txt
 # Picture of the placed block, drawn by the GUI on a virtual display
 $(OUT)/3_place.png: $(OUT)/3_place.odb
 	$(call run_stage,3_place_image,STAGE=3_place xvfb-run -a openroad -no_init -gui -no_splash -exit flow/lib/image.tcl)
+
+# Picture of the routed block
+$(OUT)/6_final.png: $(OUT)/6_final.odb
+	$(call run_stage,6_final_image,STAGE=6_final xvfb-run -a openroad -no_init -gui -no_splash -exit flow/lib/image.tcl)
 
 clean-block:
 	rm -rf $(OUT)

@@ -136,9 +136,12 @@ Second review of the plan
      - high
      - The top sends its slot parity to every partition as the registered
        input ``seq_slot``.
-     - Not covered by a run. The bench releases the top and the partitions
-       on one edge, so ``core_reset`` and ``min_resets``, which pass, do not
-       show the case.
+     - ``make reset-offset`` passes (runs/reset_offset.rst). A second copy
+       of the top, with one partition released an edge after the top (each
+       in turn) or an edge before it (``u_leg0``), matches the first on
+       every output through two core resets in mid-traffic. ``make
+       reset-offset-bad``, with a partition on its own parity, fails as it
+       must.
    * - R2-5 After a core reset, the acknowledge of a repeated access answers
        the next request
      - medium

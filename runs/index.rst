@@ -98,6 +98,25 @@ run did not reach that figure.
      - 2 (report), 0 (summary)
      - 0 (router), 4 shorts
      - -
+   * - ``route2.rst``, pass 3, mythen_leg
+     - 82f2f0c
+     - GDS, sign-off run: SIGNOFF PASS
+     - +0.390 (extracted)
+     - 0
+     - +0.022
+     - 65
+     - 0
+     - 315,260
+   * - ``route2.rst``, pass 3, mythen_ec
+     - 82f2f0c
+     - GDS, sign-off run: SIGNOFF PASS; flat timing fails
+     - +0.518 (extracted)
+     - 0
+     - +0.071 (sign-off); -0.016 (flat timing)
+     - 1 (report), 0 (summary)
+     - 0
+     - 291,830
 
-Other records: ``lanes.rst`` (lane count from the first synthesis) and
+Other records: ``reset_offset.rst`` (RTL bench of a partition released a
+cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis) and
 ``mutants.rst`` (mutant survivors and coverage).

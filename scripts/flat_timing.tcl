@@ -220,7 +220,10 @@ puts $handle [format "%s,%s,%s,%s,%.3f,%.3f,%d,%.3f,%.3f,%d,%d" $mode $corner $p
   $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing [llength $unannotated]]
 close $handle
 
+# Write the worst paths of each side, and the misses where there are any
 foreach {side delay failing worst} [list setup max $setup_failing $setup_worst hold min $hold_failing $hold_worst] {
+  report_checks -path_delay $delay -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/${side}_worst.rpt
+  file delete $out/${side}_misses.rpt $out/${side}_paths.rpt
   if {!$failing} continue
   fail "$side: $failing endpoints have negative slack"
   foreach line $worst {

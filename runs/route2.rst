@@ -275,3 +275,65 @@ probe session, ``extract_parasitics`` followed by
 drivers``. The views and that figure therefore had no wire delay. The final
 stage had the same fault, which is why its hold figures never matched
 sign-off's in the earlier passes.
+
+Trial of a fix for the flat-timing miss (not in the flow)
+---------------------------------------------------------
+
+The changes below were tried after the sign-off runs above. They are not in
+the repository's flow, since the full rebuild with them failed at the top's
+global route; the figures of the README are those of the third pass.
+
+``flow/lib/views.tcl`` was changed to write a SPEF for its corner, scaled as
+sign-off scales it, and to read it before it writes the timing view and the
+mean arrival. The partition's mean register arrival became 1.384 ns at the
+slow corner (from 1.099), 0.874 ns typical and 0.597 ns fast (from 0.480),
+and its Liberty's clock tree paths 1.098 to 1.754 ns at the slow corner (from
+0.92 to 1.10).
+
+A trial build of the top in a separate working copy with those views showed
+the next fault. The tree builder put the partition pins 0.26 to 0.47 ns too
+early for the mean arrival (``u_leg3 taken from clknet_1_1_3_core_clk, 0.468
+ns from its target``), and the retap can only move a pin to an earlier net.
+So ``flow/lib/cts.tcl`` was given a step that adds ``sg13g2_buf_8`` cells in
+front of each partition's clock pin until its slow-corner arrival is within
+half a buffer delay of the target::
+
+    4_cts: u_leg0 clock pin behind 2 delay buffers, -0.010 ns from its target
+    4_cts: u_leg1 clock pin behind 3 delay buffers, 0.034 ns from its target
+    4_cts: u_leg2 clock pin behind 2 delay buffers, 0.040 ns from its target
+    4_cts: u_leg3 clock pin behind 3 delay buffers, 0.005 ns from its target
+
+The pins then lay 1.31 to 1.39 ns before the top's mean at the slow corner
+(target 1.384) and 0.55 to 0.62 ns at the fast corner (view 0.597): the
+buffers track the partition's own tree across corners. The routed trial
+failed one capacitance limit (``u_window.win_update[96]$_DFF_P_/Q 321.3 fF
+(at most 300)``), on a net that had come back to 0.27 pF at the estimate
+after the first round of repair at global route, so the second round was
+given a ``repair_design`` of its own. The trial's second build passed
+``signoff run --only parasitics,slack,electrical,clocks,routing`` (setup
++0.280 ns, hold +0.074 ns), and flat timing on it passed in every mode and
+corner (worst setup +0.280 ns, worst hold +0.028 ns at the fast corner).
+
+The full rebuild with these changes went through the partition (setup
++0.266 ns, hold +0.025 ns at the final stage, 40 overflowing cells over the
+SRAM pair) and failed at the top's global route::
+
+    5_1_grt_round_1: slow corner WNS 0.098 ns, TNS 0.000 ns
+    5_1_grt_round_2: slow corner WNS -3.684 ns, TNS -54.557 ns
+
+Two further rounds of repair, tried on the same database, left -1.618 ns.
+The worst path starts at ``g_leg[2].u_subtract.estimate[16]``, whose output
+net came back from the second reroute at 0.817 pF, although its loads lie
+within 220 um: a detour round the overflowing routing cells at x 1713 to
+1793 um, y 957 to 1001 um. There the window block (240 registers anchored
+in rows from x 1416 to 1776 um) and the estimate block of ``u_leg2`` (17
+registers anchored from x 1596 um in the first row) are placed over each
+other by ``flow/mythen_ec/floorplan.tcl`` and left to the legaliser. Two builds of the same flow gave
++0.163 ns (trial) and -3.684 ns (rebuild) at this step, so the result
+depends on how that crowded corner routes. Separating those register blocks
+in the floorplan is the next step; it was not tried.
+
+The partition's sign-off run on the rebuilt partition failed ``drc`` and
+``lvs`` only because its GDS was from the earlier build: ``make views`` needs
+the routed database but not the GDS. The ``make signoff`` target builds the
+GDS first, so it is not exposed to this.

@@ -81,7 +81,12 @@ finding or a failing test.
   timing the partitions' registers came 0.6 ns (slow corner) after the top's
   own. The cause is in `flow/lib/views.tcl`, which extracted the partition
   but never read the SPEF, so the timing views and the insertion delay that
-  the top's tree is balanced to had no wire delay at all (runs/route2.rst).
+  the top's tree is balanced to had no wire delay at all. A fix (views that
+  read their SPEF, and delay buffers in front of each partition's clock pin)
+  passed flat timing in a trial build, but the full rebuild with it failed at
+  the top's global route, where the window block and ``u_leg2``'s estimate
+  block are anchored over each other; it is not in the flow yet
+  (runs/route2.rst).
 - The partition's global route overflows in 65 cells over the SRAM pair: the
   supply stacks to the SRAMs' Metal4 bars take the router's Metal5 capacity.
   Detailed routing converges to no violation regardless.
@@ -118,7 +123,7 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, and `signoff run --early` on both
 levels. It took about 5 minutes on 15 cores in a fresh clone at
-commit 8b3ef67, with another sign-off run beside it.
+commit 928273f.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run` at both levels, then flat timing,

@@ -116,6 +116,24 @@ run did not reach that figure.
      - 1 (report), 0 (summary)
      - 0
      - 291,830
+   * - ``route2.rst``, pass 4, mythen_leg
+     - this flow
+     - GDS, sign-off run: SIGNOFF PASS
+     - +0.266 (extracted)
+     - 0
+     - +0.025
+     - 40
+     - 0
+     - 315,340
+   * - ``route2.rst``, pass 4, mythen_ec
+     - this flow
+     - GDS, sign-off run without a DRC verdict yet; flat timing passes
+     - +0.162 (extracted)
+     - 0
+     - +0.051 (sign-off); +0.030 (flat timing)
+     - 6 (report)
+     - 0 (router)
+     - 292,704 (global route)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis) and

@@ -276,15 +276,11 @@ drivers``. The views and that figure therefore had no wire delay. The final
 stage had the same fault, which is why its hold figures never matched
 sign-off's in the earlier passes.
 
-Trial of a fix for the flat-timing miss (not in the flow)
----------------------------------------------------------
+Fourth pass: views with parasitics and balanced partition clocks
+-----------------------------------------------------------------
 
-The changes below were tried after the sign-off runs above. They are not in
-the repository's flow, since the full rebuild with them failed at the top's
-global route; the figures of the README are those of the third pass.
-
-``flow/lib/views.tcl`` was changed to write a SPEF for its corner, scaled as
-sign-off scales it, and to read it before it writes the timing view and the
+``flow/lib/views.tcl`` now writes a SPEF for its corner, scaled as
+sign-off scales it, and reads it before it writes the timing view and the
 mean arrival. The partition's mean register arrival became 1.384 ns at the
 slow corner (from 1.099), 0.874 ns typical and 0.597 ns fast (from 0.480),
 and its Liberty's clock tree paths 1.098 to 1.754 ns at the slow corner (from
@@ -294,7 +290,7 @@ A trial build of the top in a separate working copy with those views showed
 the next fault. The tree builder put the partition pins 0.26 to 0.47 ns too
 early for the mean arrival (``u_leg3 taken from clknet_1_1_3_core_clk, 0.468
 ns from its target``), and the retap can only move a pin to an earlier net.
-So ``flow/lib/cts.tcl`` was given a step that adds ``sg13g2_buf_8`` cells in
+So ``flow/lib/cts.tcl`` now adds (``cts(partition_delay_*)``) ``sg13g2_buf_8`` cells in
 front of each partition's clock pin until its slow-corner arrival is within
 half a buffer delay of the target::
 
@@ -308,20 +304,20 @@ The pins then lay 1.31 to 1.39 ns before the top's mean at the slow corner
 buffers track the partition's own tree across corners. The routed trial
 failed one capacitance limit (``u_window.win_update[96]$_DFF_P_/Q 321.3 fF
 (at most 300)``), on a net that had come back to 0.27 pF at the estimate
-after the first round of repair at global route, so the second round was
-given a ``repair_design`` of its own. The trial's second build passed
+after the first round of repair at global route, so the second round now
+runs ``repair_design`` again before hold repair. The trial's second build passed
 ``signoff run --only parasitics,slack,electrical,clocks,routing`` (setup
 +0.280 ns, hold +0.074 ns), and flat timing on it passed in every mode and
 corner (worst setup +0.280 ns, worst hold +0.028 ns at the fast corner).
 
-The full rebuild with these changes went through the partition (setup
+A first full rebuild with these changes went through the partition (setup
 +0.266 ns, hold +0.025 ns at the final stage, 40 overflowing cells over the
 SRAM pair) and failed at the top's global route::
 
     5_1_grt_round_1: slow corner WNS 0.098 ns, TNS 0.000 ns
     5_1_grt_round_2: slow corner WNS -3.684 ns, TNS -54.557 ns
 
-Two further rounds of repair, tried on the same database, left -1.618 ns.
+Two further rounds of repair on the same database left -1.618 ns.
 The worst path starts at ``g_leg[2].u_subtract.estimate[16]``, whose output
 net came back from the second reroute at 0.817 pF, although its loads lie
 within 220 um: a detour round the overflowing routing cells at x 1713 to
@@ -330,10 +326,75 @@ in rows from x 1416 to 1776 um) and the estimate block of ``u_leg2`` (17
 registers anchored from x 1596 um in the first row) are placed over each
 other by ``flow/mythen_ec/floorplan.tcl`` and left to the legaliser. Two builds of the same flow gave
 +0.163 ns (trial) and -3.684 ns (rebuild) at this step, so the result
-depends on how that crowded corner routes. Separating those register blocks
-in the floorplan is the next step; it was not tried.
+depended on how that crowded corner routed. ``flow/mythen_ec/floorplan.tcl``
+now anchors the window block one row higher, clear of the estimate row.
 
-The partition's sign-off run on the rebuilt partition failed ``drc`` and
-``lvs`` only because its GDS was from the earlier build: ``make views`` needs
-the routed database but not the GDS. The ``make signoff`` target builds the
-GDS first, so it is not exposed to this.
+The partition's first sign-off run on the rebuilt partition failed ``drc``
+and ``lvs`` only because its GDS was from the earlier build: ``make views``
+needs the routed database but not the GDS (``make signoff`` builds the GDS
+first). With the GDS written again, the run passed::
+
+    SIGNOFF PASS mythen_leg: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+
+with setup +0.266 ns, hold +0.025 ns at the fast corner, 40 overflowing
+global-route cells over the SRAM pair and a cell area of 315,340 um2.
+
+The top was then built from synthesis with the stage scripts run one after
+another in a separate working copy of the same files, on seven threads, and
+its build folder copied into ``build/mythen_ec``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, slow (ns)
+     - Hold WNS, slow / fast (ns)
+     - Overflow
+     - Router violations
+   * - 3_place (estimate)
+     - +0.541
+     - -
+     - -
+     - -
+   * - 4_cts (estimate)
+     - +0.352
+     - +0.347 / +0.100
+     - -
+     - -
+   * - 5_1_grt before repair
+     - -0.425
+     - +0.128 / +0.032
+     - -
+     - -
+   * - 5_1_grt after both rounds
+     - +0.105
+     - +0.330 / +0.103
+     - 6 cells in the congestion report
+     - -
+   * - 5_route
+     - -
+     - -
+     - -
+     - 0, with 93 antenna diodes
+   * - 6_final (per-corner SPEF)
+     - +0.162
+     - +0.233 / +0.057
+     - -
+     - -
+
+At the final stage the partition pins lay 1.30 to 1.48 ns before the top's
+mean register arrival at the slow corner (view 1.388 ns) and 0.55 to 0.62 ns
+at the fast corner (view 0.599 ns). ``signoff run --only
+parasitics,slack,electrical,clocks,routing`` on it passed all five. Flat
+timing (``scripts/flat_timing.py`` on that run and the partition's sign-off
+run) passed in every mode and corner::
+
+    mode   corner  setup_wns_ns  hold_wns_ns
+    func   slow    0.162         0.103
+    func   fast    1.657         0.030
+    func   typ     1.260         0.069
+    shift  slow    4.063         0.103
+    shift  fast    5.954         0.030
+    shift  typ     5.293         0.069
+
+The worst setup path of the flat design is now the top's own, as alone.

@@ -20,16 +20,16 @@ mythen_leg,bench_cycles_per_sample,16
 mythen_leg,bench_latency_cycles,29
 mythen_leg,bench_workload_end_ns,446916
 mythen_leg,bench_workload_start_ns,372223
-mythen_leg,cell_area_um2,315259
+mythen_leg,cell_area_um2,315341
 mythen_leg,core_area_um2,721304
 mythen_leg,die_area_um2,721304
 mythen_leg,excepted_endpoints,2
 mythen_leg,exceptions,6
-mythen_leg,hold_slack_ns,0.022277
+mythen_leg,hold_slack_ns,0.025068
 mythen_leg,max_delays_ns,2.91
 mythen_leg,period_ns,7.27
-mythen_leg,power_mw,21.0807
-mythen_leg,setup_slack_ns,0.389622
+mythen_leg,power_mw,21.0915
+mythen_leg,setup_slack_ns,0.265557
 mythen_leg,synth_cells,19104
 mythen_leg,timed_endpoints,7982
-mythen_leg,wire_length_um,952545
+mythen_leg,wire_length_um,952986

@@ -61,6 +61,49 @@ foreach inst [macro_instances] {
     retap_clock [$inst findITerm core_clk] [expr {$register_mean - $partition(insertion_slow) * 1e-9}]
   }
 }
+
+# Delay each partition's clock pin up to its target with buffers in front of it
+# The tree builder balances a partition by the view's clock paths, not by their mean, and
+# put the pins 0.26 to 0.47 ns too early for the mean arrival; the retap above can only
+# move a pin up its branch, to an earlier net.
+proc delay_clock_pin {clock_pin target} {
+  global cts
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $cts(partition_delay_buffer)]
+  set inst_name [[$clock_pin getInst] getName]
+  set pin [get_pins $inst_name/[[$clock_pin getMTerm] getName]]
+  lassign [[$clock_pin getBBox] xCenter] x
+  set y [expr {[[$clock_pin getBBox] yMax] + [ord::microns_to_dbu 10]}]
+  set count 0
+  while {1} {
+    # Measure again, which brings the arrivals up to date after the edit
+    estimate_parasitics -placement
+    ::clock_arrival::measure core_clk
+    set arrival [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] core_clk slow]
+    set gap [expr {$target - $arrival}]
+    if {$gap < $cts(partition_delay_step) * 0.5e-9 || $count >= $cts(partition_delay_buffers)} break
+    set buffer [odb::dbInst_create $block $master delaybuf_${inst_name}_$count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set net [$clock_pin getNet]
+    set output [odb::dbNet_create $block delaynet_${inst_name}_$count]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $clock_pin disconnect
+    $clock_pin connect $output
+    incr count
+  }
+  puts [format "4_cts: %s clock pin behind %d delay buffers, %.3f ns from its target" $inst_name $count [expr {$gap * 1e9}]]
+}
+if {[info exists cts(partition_delay_buffer)]} {
+  foreach inst [macro_instances] {
+    if {[[$inst getMaster] getName] eq $partition(cell)} {
+      delay_clock_pin [$inst findITerm core_clk] [expr {$register_mean - $partition(insertion_slow) * 1e-9}]
+    }
+  }
+  global_connect
+}
 set removed 1
 while {$removed} {
   set removed 0

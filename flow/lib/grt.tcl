@@ -60,7 +60,11 @@ reroute
 report_slack 5_1_grt_round_1 global_routing
 
 # Repair again on the rerouted nets, since repair estimates the nets it changes from placement
+# A window register's net had moved back to 0.27 pF against its 0.30 pF limit by the end of
+# the first round, inside the margin that the first repair_design had kept, and came to
+# 0.32 pF routed.
 repair_setup 2
+repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
 reroute
 

@@ -133,9 +133,17 @@ if {$stage >= 4} {
   set_propagated_clock [all_clocks]
 }
 
-# Take parasitics from the routing where it exists
+# Take parasitics from the routing where it exists, scaled to the corner as sign-off does
+# The timing engine reads extracted parasitics only from SPEF. Without read_spef, the views
+# had no wire delay, and the top's tree, balanced to their mean arrival, put the partition's
+# registers 0.6 ns after its own at the slow corner.
 if {$stage >= 5} {
+  define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $kit(platform)/IHP_rcx_patterns.rules
+  set scale [dict get $kit(rc_scale) $view]
+  adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
+  write_spef $views/${block}_$view.spef
+  read_spef $views/${block}_$view.spef
 } else {
   estimate_parasitics -placement
 }

@@ -49,7 +49,11 @@ foreach leg $legs {
 }
 
 # Drive the window bus from the middle of the strip, above the channel between u_leg1 and u_leg2
-anchor window $floorplan(clock_x) $cell_bottom $floorplan(window_width) [registers {^u_window\.}]
+# The block starts one row up, above the first row that u_leg2's estimate registers take.
+# Anchored in the same row, the two overlapped, and a net between them came back from
+# global route with a 0.8 pF detour round the crowded corner.
+set row_height [ord::dbu_to_microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+anchor window $floorplan(clock_x) [format %.2f [expr {$cell_bottom + $row_height}]] $floorplan(window_width) [registers {^u_window\.}]
 
 # Keep the sign stores at the west end with the echo subtraction
 anchor signs {*}$floorplan(sign_anchor) [registers {^u_signs\.}]

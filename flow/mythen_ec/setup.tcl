@@ -104,6 +104,10 @@ set cts(cluster_diameter) 60
 set cts(buffer_distance) 100
 set cts(buffers) {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts(root_buffer) sg13g2_buf_8
+# Buffers in front of each partition's clock pin, about 0.1 ns each at the slow corner
+set cts(partition_delay_buffer) sg13g2_buf_8
+set cts(partition_delay_step) 0.1
+set cts(partition_delay_buffers) 8
 set cts(setup_margin) 0.05
 # Fast-corner hold fell by 0.051 ns from global route to the extracted layout, to +0.008 ns,
 # and flat timing read the cnv_clean outputs up to 0.021 ns worse than the top alone

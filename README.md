@@ -12,7 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of the third pass in runs/route2.rst,
+The picture is the routed top level of the fourth pass in runs/route2.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`): the strip along the north edge and the four
 partitions below it, the east pair mirrored. doc/layout_leg.png is the routed
@@ -25,12 +25,15 @@ and `doc/integration.rst` is for chip integration.
 
 ## Status
 
-The design is **not signed off**. The partition `mythen_leg` gives
-**SIGNOFF PASS** (28 checks passed). The top `mythen_ec` gives
-**SIGNOFF PASS** (30 checks passed, DRC with the kit's extra rules included). The project's flat timing fails on hold at the fast corner, so
-the design as a whole is not signed off (see Open items). The figures below
-are from the third pass in runs/route2.rst, built from commit 82f2f0c
-(partition and top) with seven threads.
+The design is **not signed off** at this commit. The figures below are from
+the fourth pass in runs/route2.rst, built from this commit's flow with seven
+threads. On it, the partition `mythen_leg` gives **SIGNOFF PASS** (28 checks
+passed), flat timing passes in every mode and corner, and the top `mythen_ec`
+passed every check of its sign-off run that had finished when this was
+committed; its DRC deck, which takes about two hours on the flat assembled
+GDS, had not finished, so the top has no verdict on this layout yet. The
+previous layout of the top (third pass, flow of commit 82f2f0c) gave
+**SIGNOFF PASS** with 30 checks, but failed flat timing on hold by 0.016 ns.
 
 **RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The outline that 53%
 placed utilization in the partition gives, derived in `doc/plan.rst` under
@@ -52,21 +55,20 @@ finding or a failing test.
 | Mutants, all modules | 26 of 30 | 28 of 30 | top sign-off run; survivors in runs/mutants.rst |
 | Mutants, control | 14 of 20 | 18 of 20 | same |
 | Line and branch coverage | 90% | 100% lines, 99.5% branches (202 of 203) | top sign-off run |
-| Partition setup, slow corner, extracted | slack 0 | +0.390 ns | partition sign-off run, runs/route2.rst |
-| Partition hold, fast corner, extracted | slack 0 | +0.022 ns | same |
+| Partition setup, slow corner, extracted | slack 0 | +0.266 ns | partition sign-off run, runs/route2.rst |
+| Partition hold, fast corner, extracted | slack 0 | +0.025 ns | same |
 | Partition clock slew, typical corner | 150 ps | met at all 1,757 pins | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 21.08 mW | same |
+| Partition power, typical corner, workload | - | 21.09 mW | same |
 | Partition utilization, placed / routed | 53% | 54.0% / 58.1% | runs/route2.rst |
-| Partition global-route overflow | 0 | 65 cells, all over the SRAM pair | runs/route2.rst |
-| Top setup, slow corner, extracted | slack 0 | +0.518 ns | top sign-off run, runs/route2.rst |
-| Top hold, fast corner, extracted | slack 0 | +0.071 ns | same |
-| Top power, typical corner, workload | - | 97.50 mW | same |
+| Partition global-route overflow | 0 | 40 cells, all over the SRAM pair | runs/route2.rst |
+| Top setup, slow corner, extracted | slack 0 | +0.162 ns | top sign-off run, runs/route2.rst |
+| Top hold, fast corner, extracted | slack 0 | +0.051 ns (shift mode; +0.063 ns in func) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top DRC | no marker | 0 markers (the deck's latch-up part took 108 minutes) | same |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.045 ns (func, slow); hold -0.016 ns on 14 `cnv_clean*` outputs (func and shift, fast) | runs/route2.rst |
-| Static IR drop, sum of both levels | 3% | 0.056% (partition) + 0.874% (top) = 0.929% on VDD, 0.293% on VSS | `make ir-sum` on both sign-off runs |
+| Top DRC | no marker | no verdict yet on this layout; 0 markers on the previous one | same |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.162 ns (func, slow); hold +0.030 ns (fast) | `make flat-timing`, runs/route2.rst |
+| Static IR drop, sum of both levels | 3% | 0.05% (partition) + 0.91% (top) = 0.96% on VDD, read from both runs' IR logs; `make ir-sum` needs the top's report, not yet written | sign-off runs |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` |
 | Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
@@ -75,19 +77,13 @@ finding or a failing test.
 
 ## Open items
 
-- Flat timing fails on hold at the fast corner: 14 `cnv_clean*` outputs
-  by up to 0.016 ns (row `flat_timing` in `signoff/pending`). The port
-  budgets count from the mean clock arrival of all registers, and in flat
-  timing the partitions' registers came 0.6 ns (slow corner) after the top's
-  own. The cause is in `flow/lib/views.tcl`, which extracted the partition
-  but never read the SPEF, so the timing views and the insertion delay that
-  the top's tree is balanced to had no wire delay at all. A fix (views that
-  read their SPEF, and delay buffers in front of each partition's clock pin)
-  passed flat timing in a trial build, but the full rebuild with it failed at
-  the top's global route, where the window block and ``u_leg2``'s estimate
-  block are anchored over each other; it is not in the flow yet
-  (runs/route2.rst).
-- The partition's global route overflows in 65 cells over the SRAM pair: the
+- The top's sign-off run on this layout had not finished its DRC deck when
+  this was committed, so the top has no verdict on it.
+- Two builds of the same top flow came out 3.8 ns apart at global route
+  before the window block was moved clear of an estimate block, which shows
+  how much the crowded middle of the strip can vary (runs/route2.rst). Only
+  one build has been made since the move.
+- The partition's global route overflows in 40 cells over the SRAM pair: the
   supply stacks to the SRAMs' Metal4 bars take the router's Metal5 capacity.
   Detailed routing converges to no violation regardless.
 - `make signoff` stops at a level's route stage when the router leaves any
@@ -95,8 +91,8 @@ finding or a failing test.
 - `make eco`, a hold ECO on the routed database, does not work: the router
   stopped with 130,044 violations and DRT-0206 (runs/route1.rst). It is not
   part of the build.
-- `make top-views` writes the top's abstract and timing views, but has not
-  been run on this layout.
+- The top's abstract and timing views (`make top-views`) were written with
+  the stage script run by hand on this layout, not through make.
 - Mutant survivors that no run catches are listed in runs/mutants.rst; the
   one uncovered branch is the test-mode bypass of the reset synchronizer,
   which the bench never enters.

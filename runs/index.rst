@@ -127,7 +127,7 @@ run did not reach that figure.
      - 315,340
    * - ``route2.rst``, pass 4, mythen_ec
      - this flow
-     - GDS, sign-off run without a DRC verdict yet; flat timing passes
+     - GDS, sign-off run: SIGNOFF PASS; flat timing passes
      - +0.162 (extracted)
      - 0
      - +0.051 (sign-off); +0.030 (flat timing)

@@ -398,3 +398,12 @@ run) passed in every mode and corner::
     shift  typ     5.293         0.069
 
 The worst setup path of the flat design is now the top's own, as alone.
+
+The top's full sign-off run on this layout (``signoff run
+signoff/mythen_ec.toml -j 8 --record``) ends::
+
+    PASS  drc          3 of 3 items passed, 6749 s
+    SIGNOFF PASS mythen_ec: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+with setup +0.162 ns, hold +0.051 ns, power 97.84 mW and wire length
+1,984,000 um. ``make ir-sum`` adds 0.055% and 0.906% to 0.960% on VDD.

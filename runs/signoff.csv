@@ -3,19 +3,19 @@ mythen_ec,bench_cycles_per_sample,16
 mythen_ec,bench_latency_cycles,29
 mythen_ec,bench_workload_end_ns,446916
 mythen_ec,bench_workload_start_ns,372223
-mythen_ec,cell_area_um2,291830
+mythen_ec,cell_area_um2,293211
 mythen_ec,core_area_um2,4.06616e+06
 mythen_ec,die_area_um2,4.07823e+06
 mythen_ec,excepted_endpoints,348
 mythen_ec,exceptions,14
-mythen_ec,hold_slack_ns,0.071255
+mythen_ec,hold_slack_ns,0.050754
 mythen_ec,max_delays_ns,7.27
 mythen_ec,period_ns,7.27
-mythen_ec,power_mw,97.4976
-mythen_ec,setup_slack_ns,0.518274
+mythen_ec,power_mw,97.8363
+mythen_ec,setup_slack_ns,0.161887
 mythen_ec,synth_cells,12361
 mythen_ec,timed_endpoints,12211
-mythen_ec,wire_length_um,1.99375e+06
+mythen_ec,wire_length_um,1.98405e+06
 mythen_leg,bench_cycles_per_sample,16
 mythen_leg,bench_latency_cycles,29
 mythen_leg,bench_workload_end_ns,446916

@@ -25,15 +25,15 @@ and `doc/integration.rst` is for chip integration.
 
 ## Status
 
-The design is **not signed off** at this commit. The figures below are from
-the fourth pass in runs/route2.rst, built from this commit's flow with seven
-threads. On it, the partition `mythen_leg` gives **SIGNOFF PASS** (28 checks
-passed), flat timing passes in every mode and corner, and the top `mythen_ec`
-passed every check of its sign-off run that had finished when this was
-committed; its DRC deck, which takes about two hours on the flat assembled
-GDS, had not finished, so the top has no verdict on this layout yet. The
-previous layout of the top (third pass, flow of commit 82f2f0c) gave
-**SIGNOFF PASS** with 30 checks, but failed flat timing on hold by 0.016 ns.
+Both levels give **SIGNOFF PASS** on the fourth pass in runs/route2.rst,
+built from this commit's flow with seven threads: the partition `mythen_leg`
+with 28 checks and the top `mythen_ec` with 30, DRC with the kit's extra
+rules included. The project's own checks pass on the same layouts: flat
+timing in every mode and corner, the IR sum, the scan and reset simulations
+and the floorplan check. These runs were made one by one, not by a single
+`make signoff` from a clean checkout, and the top was built by running its
+stage scripts in turn in a separate working copy of the same files, so the
+design is not yet signed off by the project's own rule (see Open items).
 
 **RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The outline that 53%
 placed utilization in the partition gives, derived in `doc/plan.rst` under
@@ -66,9 +66,10 @@ finding or a failing test.
 | Top hold, fast corner, extracted | slack 0 | +0.051 ns (shift mode; +0.063 ns in func) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top DRC | no marker | no verdict yet on this layout; 0 markers on the previous one | same |
+| Top power, typical corner, workload | - | 97.84 mW | same |
+| Top DRC | no marker | 0 markers (112 minutes) | same |
 | Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.162 ns (func, slow); hold +0.030 ns (fast) | `make flat-timing`, runs/route2.rst |
-| Static IR drop, sum of both levels | 3% | 0.05% (partition) + 0.91% (top) = 0.96% on VDD, read from both runs' IR logs; `make ir-sum` needs the top's report, not yet written | sign-off runs |
+| Static IR drop, sum of both levels | 3% | 0.055% (partition) + 0.906% (top) = 0.960% on VDD, 0.285% on VSS | `make ir-sum` on both sign-off runs |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` |
 | Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
@@ -77,8 +78,8 @@ finding or a failing test.
 
 ## Open items
 
-- The top's sign-off run on this layout had not finished its DRC deck when
-  this was committed, so the top has no verdict on it.
+- No single `make signoff` from a clean checkout has run yet; the results
+  above come from the stage and check runs listed in runs/route2.rst.
 - Two builds of the same top flow came out 3.8 ns apart at global route
   before the window block was moved clear of an estimate block, which shows
   how much the crowded middle of the strip can vary (runs/route2.rst). Only
@@ -119,7 +120,7 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, and `signoff run --early` on both
 levels. It took about 5 minutes on 15 cores in a fresh clone at
-commit 928273f.
+commit ae98567.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run` at both levels, then flat timing,

@@ -68,6 +68,29 @@ repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
 reroute
 
+# Repair again while the last reroute leaves a miss
+# In one top build the second reroute sent a window register's net round a 0.59 pF
+# detour after every repair had run, 2 ns late and over the slew limit. Here the router
+# is opened before the repairs, so that it reroutes every net that they change.
+set scene [sta::find_scene slow]
+for {set round 3} {$round <= $grt(rounds)} {incr round} {
+  set wns [sta::time_sta_ui [sta::worst_slack_scene $scene max]]
+  set slews [sta::max_slew_violation_count]
+  set caps [sta::max_capacitance_violation_count]
+  puts [format "5_1_grt: before round %d, WNS %.3f ns, %d slew and %d capacitance violations" \
+    $round $wns $slews $caps]
+  if {$wns >= 0 && $slews == 0 && $caps == 0} break
+
+  global_route -start_incremental
+  repair_design -slew_margin $grt(slew_margin) -cap_margin $grt(cap_margin)
+  repair_setup $round
+  repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 10
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion -congestion_report_file $output/reports/5_1_grt_congestion.rpt
+  estimate_parasitics -global_routing
+}
+
 report_slack 5_1_grt global_routing
 report_hold 5_1_grt
 report_design_area

@@ -120,6 +120,7 @@ set cts(hold_margin) 0.1
 set grt(setup_margin) 0.1
 set grt(slew_margin) 30
 set grt(cap_margin) 30
+set grt(rounds) 4
 
 # Timing ECO on the routed database
 set eco(hold_margin) 0.05

@@ -41,6 +41,7 @@ ci-checks:
 	  echo "ci: check_floorplan passed damaged scan chains"; exit 1; \
 	else grep "^FAIL" $(CI_OUT)/bad_chains.log; echo "ci: check_floorplan failed on the damaged chains, as it must"; fi
 	$(MAKE) ir-sum-bad
+	$(MAKE) antenna-strict-bad
 
 # Hold each level's constraints to the specification before routing, the top's with
 # views of the placed partition, since CI does not route

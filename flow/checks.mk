@@ -7,7 +7,7 @@ FLAT_LEG_OUT ?= build/signoff/mythen_leg
 FLAT_TOP_OUT ?= build/signoff/mythen_ec
 FLAT_JOBS ?= 2
 
-.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad
+.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad
 
 # Time both levels flat from the sign-off runs' netlists and extracted parasitics
 flat-timing:
@@ -52,3 +52,32 @@ ir-sum-bad:
 	  cat $(FLAT_BAD)/ir_sum.log; echo "ir-sum-bad: the IR sum passed 3.07% on VDD"; exit 1; fi
 	@grep "FAIL VDD" $(FLAT_BAD)/ir_sum.log
 	@echo "ir-sum-bad: the IR sum failed on the made-up drops, as it must"
+
+# Strict antenna check of a routed layout, the top's unless ANTENNA_BLOCK=mythen_leg
+ANTENNA_BLOCK ?= mythen_ec
+ANTENNA_GDS ?= build/$(ANTENNA_BLOCK)/6_final.gds
+ANTENNA_OUT := build/antenna
+ANTENNA_THREADS ?= 1
+ANTENNA_TIMEOUT ?= 10800
+
+antenna-strict:
+	$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_GDS) --top $(ANTENNA_BLOCK) \
+	  --out $(ANTENNA_OUT)/$(ANTENNA_BLOCK) --threads $(ANTENNA_THREADS) --timeout $(ANTENNA_TIMEOUT)
+
+# Run the strict check on two small gates, where it must fail, and on a protected one, where it must pass
+# The second bad gate reaches its diode only through Metal2, which the kit's deck lets pass.
+antenna-strict-bad:
+	@mkdir -p $(ANTENNA_OUT)/cases
+	$(PYTHON_EXE) tests/cases/antenna_gate.py antenna_bad $(ANTENNA_OUT)/cases/antenna_bad.gds
+	$(PYTHON_EXE) tests/cases/antenna_gate.py antenna_clean $(ANTENNA_OUT)/cases/antenna_clean.gds
+	@if $(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_OUT)/cases/antenna_bad.gds --top antenna_bad \
+	    --out $(ANTENNA_OUT)/antenna_bad --threads 1 --timeout 600 > $(ANTENNA_OUT)/antenna_bad.log 2>&1; then \
+	  cat $(ANTENNA_OUT)/antenna_bad.log; echo "antenna-strict-bad: the check passed two unprotected gates"; exit 1; fi
+	@grep "FAIL Ant\|gate in\|FAIL antenna_bad" $(ANTENNA_OUT)/antenna_bad.log
+	@test "$$(grep -c '^antenna_strict: gate in' $(ANTENNA_OUT)/antenna_bad.log)" = 2 || \
+	  { echo "antenna-strict-bad: the check did not mark both gates"; exit 1; }
+	@$(PYTHON_EXE) scripts/antenna_strict.py --gds $(ANTENNA_OUT)/cases/antenna_clean.gds --top antenna_clean \
+	    --out $(ANTENNA_OUT)/antenna_clean --threads 1 --timeout 600 > $(ANTENNA_OUT)/antenna_clean.log 2>&1 || \
+	  { cat $(ANTENNA_OUT)/antenna_clean.log; echo "antenna-strict-bad: the check failed a protected gate"; exit 1; }
+	@grep "PASS" $(ANTENNA_OUT)/antenna_clean.log
+	@echo "antenna-strict-bad: the check failed both bad gates and passed the protected one, as it must"

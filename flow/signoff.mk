@@ -37,3 +37,5 @@ signoff-scripts: flat-timing ir-sum scan-sim-leg scan-sim-top reset-x-leg reset-
 	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_ec build/mythen_ec/6_final.odb
+	$(MAKE) antenna-strict ANTENNA_BLOCK=mythen_leg
+	$(MAKE) antenna-strict ANTENNA_BLOCK=mythen_ec

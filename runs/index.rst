@@ -136,5 +136,6 @@ run did not reach that figure.
      - 292,704 (global route)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
-cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis) and
-``mutants.rst`` (mutant survivors and coverage).
+cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
+``mutants.rst`` (mutant survivors and coverage) and ``antenna.rst`` (the
+strict antenna deck on both levels' GDS).

@@ -1,0 +1,137 @@
+Strict antenna check of both levels
+===================================
+
+The sign-off command's antenna check and the router's ``check_antennas`` read
+the partition's abstract at the top level, and that abstract has no antenna
+values, so a net that crosses a partition edge is judged without the gates on
+its far side. The kit's ``antenna.drc`` sees those gates in the assembled GDS,
+but it sets one diode flag for a whole net. A gate whose lower metal reaches a
+diode, or its driver's diffusion, only through a higher metal is then held to
+the ratio with a diode (Ant.e, 20,000) instead of 200.
+
+``make antenna-strict`` (``scripts/antenna_strict.py``) writes a stricter copy
+of the kit's deck into ``build/antenna/BLOCK/`` at run time. The copy counts a
+diode on a layer only where the net, as connected up to that layer, already
+holds it, and clears the net-wide flag, so every gate is held to Ant.b (200)
+and Ant.d (20). Each edit must match the kit's deck exactly once, or the check
+fails. The script then runs KLayout, reads the report and prints each rule's
+marker count, its worst ratio with the place, and each marked gate with the
+instance, pin and net that the GDS properties name. It fails on any marker, a
+missing GDS or deck, a crash, a time-out (3 hours by default) and a report
+that is missing, empty, unreadable or short of any of the 31 rules.
+
+Runs
+----
+
+The inputs were the layouts of the fourth pass in runs/route2.rst
+(``build/mythen_leg/6_final.gds`` and ``build/mythen_ec/6_final.gds``, the
+layouts that commit 52bb085 records), copied before the runs. KLayout 0.30.8 ran the decks in deep
+mode on one thread each, the partition and the top side by side::
+
+    make antenna-strict ANTENNA_BLOCK=mythen_leg ANTENNA_GDS=<copy> ANTENNA_THREADS=1
+    make antenna-strict ANTENNA_GDS=<copy> ANTENNA_THREADS=1
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Polygons
+     - Run time
+     - Peak memory
+     - Markers
+   * - ``mythen_leg``
+     - 5,677,135
+     - 211 s
+     - 1.2 GB
+     - 0
+   * - ``mythen_ec``
+     - 28,300,065
+     - 588 s
+     - 2.2 GB
+     - 10, on the two gates of one pin
+
+A second run of the top with ``ANTENNA_THREADS=2`` took 629 s at 101% of one
+core and gave the same 10 markers. The deck's thread count acts in tiling mode
+only, so ``ANTENNA_THREADS`` defaults to 1.
+
+The partition passes::
+
+    antenna_strict: klayout finished in 211 s (3.5 min)
+    antenna_strict: read .../build/antenna/mythen_leg/antenna_strict.lyrdb: 0 markers in 31 rules
+    antenna_strict: PASS mythen_leg: no antenna markers (limit 200, no diode counted below the layer that joins it)
+
+The top fails on one net::
+
+    antenna_strict: FAIL Ant.b_Metal3: 2 markers, worst ratio 200.2 at cell mythen_ec at (1300.075, 1267.520) um, 2 of 2 at 220 or less
+    antenna_strict: FAIL Ant.b_Metal4: 2 markers, worst ratio 200.2 at cell mythen_ec at (1300.075, 1267.520) um, 2 of 2 at 220 or less
+    antenna_strict: FAIL Ant.b_Metal5: 2 markers, worst ratio 200.2 at cell mythen_ec at (1300.075, 1267.520) um, 2 of 2 at 220 or less
+    antenna_strict: FAIL Ant.b_TopMetal1: 2 markers, worst ratio 200.2 at cell mythen_ec at (1300.075, 1267.520) um, 2 of 2 at 220 or less
+    antenna_strict: FAIL Ant.b_TopMetal2: 2 markers, worst ratio 200.2 at cell mythen_ec at (1300.075, 1267.520) um, 2 of 2 at 220 or less
+    antenna_strict: gate in cell mythen_ec at (1300.075, 1267.520) um: worst ratio 200.2, instance _18783_ (sg13g2_mux2_1) pin A0 net net2408, rules Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+    antenna_strict: gate in cell mythen_ec at (1300.335, 1269.120) um: worst ratio 200.2, instance _18783_ (sg13g2_mux2_1) pin A0 net net2408, rules Ant.b_Metal3 Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+    antenna_strict: FAIL mythen_ec: 10 markers on 2 gates, report .../build/antenna/mythen_ec/antenna_strict.lyrdb
+
+No marker lies inside a partition or on a net across a partition edge, so the
+diodes that the flow puts at every edge net cover them.
+
+The top's one net
+-----------------
+
+``net2408`` runs from the input buffer ``input2408`` of ``reg_wdata[17]``
+to pin A0 of ``_18783_`` (``sg13g2_mux2_1``, whose A1 is ``held_wdata[17]``),
+226 um to the west. Its route is 4.2 um2 of Metal2, 45.1 um2 of Metal3 along
+the whole distance, and a short Metal4 jog at the buffer, which is where the
+buffer's output first joins the net. While Metal3 is etched, the multiplexer's
+two A0 gates (about 0.23 um2 together) carry the Metal3 alone: 198.2 times their
+area, 200.2 with Metal1 and Metal2. The kit's deck counts the buffer's
+diffusion as a diode and passes it, and so did the router's antenna rounds.
+
+The ratio is within the 220 that the sign-off command's notes on this kit let
+stand, but the check fails on it, and the net is listed under the open items of the
+README. It was not fixed here. A diode beside ``_18783_`` on A0,
+or antenna repair in the top's route stage with a ratio margin, should clear
+it, and either needs the top to be routed again.
+
+Kit deck against strict deck
+----------------------------
+
+``make antenna-strict-bad`` draws two NMOS gates of 1.0 x 0.13 um
+(``tests/cases/antenna_gate.py``). The first drives 60 um of Metal1 and 400 um
+of Metal2 with no diode. The second drives 200 um of Metal1, which reaches a
+diode only through Metal2. A third layout gives the first gate a diode on its
+Metal1 and must pass. The kit's deck was run on the same files by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Kit deck
+     - Strict deck
+   * - ``antenna_bad``
+     - 6 markers, first gate only (709.5)
+     - 13 markers, both gates (709.5 and 309.2)
+   * - ``antenna_clean``
+     - 0
+     - 0
+   * - ``mythen_leg``
+     - 0 (229 s)
+     - 0 (211 s)
+   * - ``mythen_ec``
+     - 0 (638 s, 3.7 GB)
+     - 10 markers, one net (200.2)
+
+The check also failed, as it must, on a missing GDS, an unset ``PDK_ROOT``, a
+kit deck whose diode line had been edited, a top cell that the GDS lacks (KLayout's error is shown), a time-out of 8 s on
+the partition (the KLayout process was ended), an empty report, a truncated
+report and a report without rule Ant.i.
+
+Not checked
+-----------
+
+* The top was not routed again, so the fix of ``net2408`` is untested.
+* A marker inside the partition is reported in the partition's coordinates
+  with one example placement, since the report keeps no more. That path was
+  tried on a small two-level layout only, where no net names exist.
+* The net is found from the route shapes on the gate's pin, on Metal1 or
+  through a via to Metal2. A pin reached otherwise shows ``net ?``.
+* The rules Ant.a, Ant.c and Ant.g to Ant.i are the kit's, unchanged.

@@ -59,7 +59,8 @@
       "+test=min_resets +seed=7 +verilator+rand+reset+2 +verilator+seed+7 +reg_phase_ns=15.1",
       "+test=taps +seed=8",
       "+test=freeze +seed=9",
-      "+test=adapt +seed=10"
+      "+test=adapt +seed=10",
+      "+test=test_mode +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,10 +8,10 @@ the fix, or the reason for none, and the testbench run or flow check that
 covers it.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
-argument. ``signoff run signoff/mythen_ec.toml --only bench`` runs all ten
+argument. ``signoff run signoff/mythen_ec.toml --only bench`` runs all eleven
 runs of ``designs/mythen_ec.json`` (``min_resets`` with two seeds), and all of
-them pass at 12 lanes. ``make bench-lanes16`` runs the same ten at 16 lanes,
-and all of them pass there too. Where the covering step is a later stage of
+them pass at 12 lanes. ``make bench-lanes16`` runs the same eleven at 16
+lanes, and all of them pass there too. Where the covering step is a later stage of
 the flow, the table says that it has not run yet.
 
 Review of the plan
@@ -56,7 +56,7 @@ Review of the plan
      - Tap L*g + j, windows at offsets L*g and L*g + 16, history of 8L + 16
        samples. Pairs from 4L upward read 0 and drop writes.
      - Bench run ``taps`` passes. It drives an impulse through every tap and
-       writes and reads the pairs from 4L upward. All ten runs also pass at
+       writes and reads the pairs from 4L upward. All eleven runs also pass at
        16 lanes (``make bench-lanes16``).
    * - DR-5 A full-scale sum wraps in a 24-bit estimate and inverts the error
        sign

@@ -79,3 +79,171 @@ Coverage in the same run: 100% of 431 lines and 99.5% of 203 branches. The
 one branch not taken is the test-mode side of ``mythen_reset_sync.sv`` line
 25, since the bench never sets ``test_mode``; the gate-level scan bench of
 runs/scan_sim.rst does.
+
+Test mode and the partition bench
+---------------------------------
+
+Two benches were added against the survivors above, with no change to the
+RTL or the draw. The top bench has an eleventh run, ``test_mode``, in all
+three design files. It times a read raised in the first ``reg_clk`` cycle
+after a ``reg_rst_n`` of minimum length, first in functional mode, then with
+``test_mode`` at 1, then again after leaving test mode. With the synchronizer
+in the path the acknowledge comes two edges later than a plain read, and with
+the bypass it comes no later than a plain read. The run also checks that
+switching ``test_mode`` disturbs neither ``reg_ack`` nor ``reg_rdata``, that
+the register map and a coefficient pair work in test mode, and that a request
+held through the reset is ignored until it falls. It ends with a core reset
+and 20 strobes against the model, because the open clock gate shifts the
+transmit history on every edge. ``scan_en`` stays at 0, because the netlist
+has chains that the RTL lacks and the same run is replayed on netlists.
+
+The partition has its own bench, ``tb/mythen_leg_tb.sv``, listed as an
+``[[extra_bench]]`` of ``signoff/mythen_leg.toml``. It drives ``mythen_leg``
+at its ports by the partition port table and keeps an edge-by-edge model of
+the SRAM: reads at T+2+2g, write-backs at T+5+2g and each coefficient access
+on the first free write-parity edge E >= A+2. It checks ``echo_valid`` on
+exactly edge T+23 with its estimate, ``coef_ack`` on exactly E+2 (A+2 outside
+4L) with its read data, and reads every pair back at the end. Every input
+that the table leaves free, such as ``seq_phase``, ``upd_*``, the windows and
+the access fields, gets a new random value on each edge where it is not
+sampled. Starts are also offered where ``seq_slot`` is 1, which the partition
+must ignore. The ``traffic`` run has 300 passes with mixed gaps, and the
+``dense`` run has 200 adapting passes, mostly back to back, so that accesses
+wait for a free write-back slot. Both also pass with a 16-lane package, which
+no make target runs.
+
+Run: ``signoff run signoff/mythen_ec.toml --only lock,design,bench,coverage,mutants``
+and the same for ``signoff/mythen_leg.toml``, before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top, mutants of all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, control mutants
+     - 18 of 20
+     - 18 of 20
+   * - Top, lines
+     - 431 of 431
+     - 431 of 431
+   * - Top, branches
+     - 202 of 203
+     - 203 of 203
+   * - Partition, mutants of all modules
+     - 29 of 30
+     - 29 of 30
+   * - Partition, control mutants
+     - 19 of 20
+     - 20 of 20
+   * - Partition, lines
+     - 144 of 144
+     - 144 of 144
+   * - Partition, branches
+     - 52 of 53
+     - 53 of 53
+
+The report lines after the change, top level::
+
+    coverage branches pass 100 % (at least 90), 203 of 203 covered
+    mutants all pass 93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    mutants control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+    note: survivor 3 (all): rtl/ec_sign_store.sv:44: u_signs.tag[46] inverted (Yosys's $dff, pin Q, bit 1 of 3)
+    note: survivor 24 (all): rtl/mythen_leg.sv:166: 'access_pair[PAIR_BITS-1:1] == s' stuck at 1 in 'access_grant & (access_pair[PAIR_BITS-1:1] == s)', in the logic of u_leg2.gen_sram[1].selected
+    note: survivor 98 (control): rtl/ec_reg_bridge.sv:91: 'request_next && !request' stuck at 0, in the logic of u_reg_bridge.ack_low
+    note: survivor 101 (control): rtl/leg_sequencer.sv:76: 'read_issue & start' inverted as the condition of 'if (read_issue & start) begin', in the logic of u_leg0.u_sequencer.pass_step
+
+and partition level::
+
+    coverage branches pass 100 % (at least 90), 53 of 53 covered
+    mutants all pass 96.667 % (at least 85), 29 of 30 caught (0 others proved equivalent)
+    mutants control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+    note: control: 95.0% by the design's own bench alone, which is what binds at a release
+    note: survivor 14 (all): rtl/mythen_leg.sv:168: gen_sram[0].enable stuck at 1
+
+The partition bench catches ``read_issue & start`` stuck at 1 in the logic of
+``pass_phase`` (mutant 94, in its ``dense`` run), since ``seq_phase`` now
+changes during the pass. It catches the same inversion of the ``pass_step``
+load as survivor 101 as well, when that change is made to a copy of the
+sequencer. It cannot answer survivor 101 itself, because that mutant is drawn
+in the top's run, where the top drives the partition. The draws were the
+same before and after. The line numbers in the notes are the tool's and do
+not match the source files.
+
+Survivors
+~~~~~~~~~
+
+The five survivors below were studied in the RTL. No stimulus that the
+specification allows was found to show any of them at the ports. These are
+arguments by hand, not proofs. The tool's own proof did not finish for any of
+them, and no other formal check was made.
+
+``ec_sign_store.sv``, tag bit 1 of entry 15 inverted at Q.
+  The tag has no reset and keeps its value through a feedback mux, so the
+  inverted bit is fed back and toggles on every edge after a write. Pass n
+  writes the tag of entry n mod 16 on its start edge, and pass n+16 compares
+  it on its own start edge. A start comes only where the top's ``seq_slot``
+  is 1, and ``seq_slot`` toggles on every edge from the core reset on. Two
+  starts in one reset period are therefore an even number of edges apart,
+  and the compare sees the bit as it was written. A core reset clears
+  ``valid``, and entry 15 becomes valid again only with the result of pass 15
+  of the new period, whose start has written the tag again. No input changes
+  either fact.
+
+``mythen_leg.sv``, SRAM 1 of ``u_leg2`` selected by every coefficient access.
+  A write to a pair in SRAM 0 or SRAM 2 also writes SRAM 1, but with an
+  all-zero mask, since ``write_issue`` is 0 in a grant cycle. The macro then
+  changes no word, and ``A_DOUT`` stays as it is because ``A_REN`` is low. A
+  read changes ``A_DOUT`` of SRAM 1 on the access edge E, which is a
+  write-parity edge, and lanes 4 to 7 capture it at E+1. That capture is
+  unused. The returned pair lies in another SRAM. Products that are
+  accumulated, and write-back data, are both taken from the capture one edge
+  after a pass read, which falls on the other parity. The parities are fixed
+  by the sequencer, which reads only where ``seq_slot`` was sampled 0 and
+  grants only where it was sampled 1.
+
+``mythen_leg.sv``, ``gen_sram[0].enable`` stuck at 1 (partition draw).
+  SRAM 0 then reads on every edge on which it would otherwise be idle, and
+  writes are unchanged. The same parity argument holds: the extra reads
+  change only captures that neither the accumulator, the write-back data nor
+  an access's read data use. The partition bench does not show it either.
+
+``ec_reg_bridge.sv``, clear of ``ack_low`` on a new request stuck at 0.
+  ``reg_rst_n`` still clears ``ack_low``, which is set again only once the
+  acknowledge has been seen low. Without that reset, a stale acknowledge can
+  answer a new request only if it carries the new request's tag, and the tag
+  toggles at every rise of the request. The core acknowledges only a request
+  that it has seen high from the copy of its fields on, and drops the
+  acknowledge once it sees the request low. A request is low for at least
+  one ``reg_clk`` cycle, which is more than two ``core_clk`` samples, so the
+  core never misses a fall. A stale acknowledge therefore carries the tag of
+  the request that has just fallen, and the next request has the other tag.
+  The request after that can rise only after its predecessor's own
+  acknowledge or a reset, and by then the stale acknowledge has fallen. A
+  trial sweep of 400 register resets at random points of an access, with a
+  core reset in every third, was run against this mutant at the minimum
+  reset length and at 1.5 ``reg_clk`` cycles, and did not show it. The sweep
+  is not kept as a run, since the ``reg_reset``, ``handshake`` and
+  ``min_resets`` runs cover the same cases.
+
+``leg_sequencer.sv``, ``pass_step`` loaded on every edge except the one after a start.
+  The top loads ``upd_step`` only on the edge that also raises ``seq_start``,
+  or clears it at a core reset. The mutant takes a new step at T+2 instead
+  of T+1, and the first updater operand that uses it is registered at T+3.
+  After a core reset it follows the cleared value two edges after the
+  sequencer and the SRAM pin registers have been cleared, so no write-back
+  uses it. At the partition's own ports the same change is visible, as
+  above, but not through the top.
+
+Not checked
+~~~~~~~~~~~
+
+The ``test_mode`` run has not run on a netlist. ``gatesim`` replays it on the
+synthesized and final netlists in a full sign-off run, which needs the build.
+An ``[[extra_bench]]`` does not count at a release, so at a release the
+partition's control figure is 19 of 20, with mutant 94 surviving again.
+``make bench-lanes16`` passes with the new run (15 of 15 bench items), and
+the model tests pass.

@@ -55,3 +55,11 @@ reason = "core reset is asserted asynchronously and enters a two-stage synchroni
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition has no clock gate or test-only logic; test_mode is a port of the interface so that both levels share one scan protocol, and only the top level reads it"
+
+# The partition driven at its own ports, with every input that the port table leaves
+# free changed on each edge where the partition does not sample it
+[[extra_bench]]
+top = "mythen_leg_tb"
+files = ["tb/mythen_leg_tb.sv"]
+plusargs = ["+test=traffic +seed=21", "+test=dense +seed=22"]
+timescale = "1ns/1ps"

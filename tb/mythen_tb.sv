@@ -128,6 +128,7 @@ module mythen_tb;
 
   int requests;
   longint request_edge;
+  int ack_cycles;
   int acked_request;
   int acked_core_resets;
   int acked_reg_resets;
@@ -484,6 +485,7 @@ module mythen_tb;
       end
     end
     rdata = reg_rdata;
+    ack_cycles = int'(reg_edge - request_edge);
     done = 1;
   endtask
 
@@ -1659,6 +1661,125 @@ module mythen_tb;
     reg_read_checked(ADDR_DROPPED);
   endtask
 
+  // Test mode
+
+  // Read ID in the first register cycle after a reg_rst_n of minimum length
+  task automatic read_after_reg_reset(real offset, output int cycles);
+    logic [31:0] rdata;
+    bit done;
+    @(posedge reg_clk);
+    #(offset);
+    reg_rst_n = 0;
+    reg_resets++;
+    #(4 * reg_period);
+    reg_rst_n = 1;
+    @(negedge reg_clk);
+    drive_request(0, ADDR_ID, 0);
+    wait_ack(rdata, done);
+    cycles = ack_cycles;
+    reg_req = 0;
+    scramble_fields();
+    wait_ack_low();
+    if (!done || rdata != ID_VALUE)
+      fail($sformatf("first read after reg_rst_n with test_mode %b: %08h", test_mode, rdata));
+  endtask
+
+  task automatic check_reg_reset_delay(int steady_min, int steady_max);
+    int cycles;
+    for (int k = 0; k < 4; k++) begin
+      read_after_reg_reset(1.0 + 2.3 * k, cycles);
+      $display("  test_mode %b, release %0.1f ns after reg_clk: reg_ack %0d edges after the request",
+               test_mode, 1.0 + 2.3 * k, cycles);
+
+      // The synchronizer holds the request back by two edges unless test mode passes around it
+      if (test_mode && cycles > steady_max)
+        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose in test mode, %0d at most without a reset",
+                       cycles, steady_max));
+      if (!test_mode && cycles < steady_min + 2)
+        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose, %0d at least with the synchronizer",
+                       cycles, steady_min + 2));
+    end
+  endtask
+
+  task automatic test_test_mode();
+    int steady_min;
+    int steady_max;
+
+    start_resets(0);
+    load_phase(6, 2048);
+    @(negedge core_clk);
+    random_strobes(4, 6, 16);
+    wait_outputs();
+
+    // Time plain reads at several clock phases
+    steady_min = 1000;
+    steady_max = 0;
+    for (int n = 0; n < 8; n++) begin
+      repeat (n % 3) @(negedge core_clk);
+      reg_read_checked(ADDR_ID);
+      if (ack_cycles < steady_min) steady_min = ack_cycles;
+      if (ack_cycles > steady_max) steady_max = ack_cycles;
+    end
+    $display("plain read: reg_ack %0d to %0d edges after the request", steady_min, steady_max);
+    if (steady_max - steady_min > 1)
+      $display("note: plain reads spread over more than two edge counts, so the delay checks below are weaker");
+
+    $display("reg_rst_n in functional mode");
+    check_reg_reset_delay(steady_min, steady_max);
+
+    // Switch with reg_rst_n high, which the register port must not notice
+    $display("enter test mode");
+    @(negedge reg_clk);
+    test_mode = 1;
+    repeat (4) @(negedge reg_clk);
+    if (reg_ack !== 1'b0 || reg_rdata !== ID_VALUE)
+      fail($sformatf("entering test mode changed reg_ack to %b or reg_rdata to %08h", reg_ack, reg_rdata));
+    reg_read_checked(ADDR_ID);
+    reg_write_checked(step_address(1), step_word(5, 7, 99));
+    reg_read_checked(step_address(1));
+    reg_write_checked(coef_address(2, 6, 7), 32'h1357_9BDF);
+    reg_read_checked(coef_address(2, 6, 7));
+
+    $display("reg_rst_n in test mode");
+    check_reg_reset_delay(steady_min, steady_max);
+
+    // A request held through the reset waits until it has been seen low
+    $display("request held through reg_rst_n in test mode");
+    @(negedge reg_clk);
+    drive_request(0, ADDR_ID, 0);
+    @(posedge reg_clk);
+    #(reg_period / 4.0);
+    reg_rst_n = 0;
+    reg_resets++;
+    #(4 * reg_period);
+    reg_rst_n = 1;
+    repeat (12) begin
+      @(negedge reg_clk);
+      if (reg_ack === 1'b1) fail("acknowledge for a request held through reg_rst_n in test mode");
+    end
+    reg_req = 0;
+    scramble_fields();
+    reg_read_checked(step_address(1));
+
+    $display("leave test mode");
+    @(negedge reg_clk);
+    test_mode = 0;
+    repeat (4) @(negedge reg_clk);
+    reg_read_checked(coef_address(2, 6, 7));
+    check_reg_reset_delay(steady_min, steady_max);
+
+    // Clear the transmit history, which shifted on every edge behind the open clock gate
+    $display("core reset, then strobes");
+    core_reset(8, 1.3);
+    repeat (8) @(negedge core_clk);
+    check_reset_registers();
+    read_set(2, 6);
+    @(negedge core_clk);
+    random_strobes(20, 6, 16);
+    wait_outputs();
+    reg_read_checked(ADDR_DROPPED);
+  endtask
+
   // Run control
 
   initial begin
@@ -1727,6 +1848,7 @@ module mythen_tb;
       "taps": test_taps();
       "freeze": test_freeze();
       "adapt": test_adapt();
+      "test_mode": test_test_mode();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -54,7 +54,7 @@ finding or a failing test.
 | Cells, four partitions and top | about 88,000 | 88,790 synthesized | runs/lanes.rst, commit 520301f |
 | Mutants, all modules | 26 of 30 | 28 of 30 | top sign-off run; survivors in runs/mutants.rst |
 | Mutants, control | 14 of 20 | 18 of 20 | same |
-| Line and branch coverage | 90% | 100% lines, 99.5% branches (202 of 203) | top sign-off run |
+| Line and branch coverage | 90% | 100% lines, 100% branches (203 of 203) | top sign-off run |
 | Partition setup, slow corner, extracted | slack 0 | +0.266 ns | partition sign-off run, runs/route2.rst |
 | Partition hold, fast corner, extracted | slack 0 | +0.025 ns | same |
 | Partition clock slew, typical corner | 150 ps | met at all 1,757 pins | same |
@@ -94,9 +94,9 @@ finding or a failing test.
   part of the build.
 - The top's abstract and timing views (`make top-views`) were written with
   the stage script run by hand on this layout, not through make.
-- Mutant survivors that no run catches are listed in runs/mutants.rst; the
-  one uncovered branch is the test-mode bypass of the reset synchronizer,
-  which the bench never enters.
+- Mutant survivors that no run catches are listed in runs/mutants.rst, each
+  with the reason why no allowed stimulus shows it; none has been proved by a
+  tool.
 - Antenna rules across the partition edges are covered by diodes at every
   edge net; the stricter antenna deck that would show any left in the
   assembled GDS was not run.
@@ -159,7 +159,7 @@ repository.
 | Folder | Content |
 | --- | --- |
 | `rtl/` | SystemVerilog, one module per file; `mythen_pkg.sv` sets LANES |
-| `tb/` | self-checking testbench, gate-level scan shift and reset benches |
+| `tb/` | self-checking testbench, partition bench, gate-level scan shift and reset benches |
 | `model/` | bit-exact reference model and vector generator |
 | `tests/` | model tests; `tests/cases/` holds generated vectors and damaged inputs for the checks |
 | `constraints/` | SDC by level and mode (func, shift) |

@@ -45,7 +45,7 @@ $(HASHES)/congestion.txt: $(OUT)/3_place.odb
 $(HASHES)/cts.txt: $(OUT)/3_place.odb
 $(HASHES)/grt.txt: $(OUT)/4_cts.odb
 $(HASHES)/route.txt: $(ROUTE_FROM)
-$(HASHES)/eco.txt: $(OUT)/5_route.odb
+$(HASHES)/eco.txt: $(OUT)/5_route.odb $(OUT)/6_final.odb
 $(HASHES)/final.txt: $(OUT)/5_route.odb
 $(HASHES)/gds.txt: $(OUT)/6_final.odb
 

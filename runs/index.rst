@@ -137,5 +137,6 @@ run did not reach that figure.
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
-``mutants.rst`` (mutant survivors and coverage) and ``antenna.rst`` (the
-strict antenna deck on both levels' GDS).
+``mutants.rst`` (mutant survivors and coverage), ``antenna.rst`` (the
+strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
+the routed databases).

@@ -200,7 +200,7 @@ the wires of all 1,158 such nets removed as well, the second run began at
 131,470 violations, stayed at 130,044 after three iterations and stopped with
 ``[ERROR DRT-0206] checkConnectivity error``. Since sign-off found hold met,
 the stage was taken out of the build; the cause of the violations was not
-found.
+found then. runs/eco.rst gives the cause and the repaired stage.
 
 Top level ``mythen_ec``
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -43,7 +43,7 @@ $(TOP_HASHES)/place.txt: $(TOP_OUT)/2_floorplan.odb
 $(TOP_HASHES)/cts.txt: $(TOP_OUT)/3_place.odb
 $(TOP_HASHES)/grt.txt: $(TOP_OUT)/4_cts.odb
 $(TOP_HASHES)/route.txt: $(TOP_OUT)/5_1_grt.odb
-$(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_final.odb
 $(TOP_HASHES)/final.txt: $(TOP_OUT)/5_route.odb
 $(TOP_HASHES)/gds.txt: $(TOP_OUT)/6_final.odb $(LEG_OUT)/6_final.gds
 

@@ -92,6 +92,60 @@ README. It was not fixed here. A diode beside ``_18783_`` on A0,
 or antenna repair in the top's route stage with a ratio margin, should clear
 it, and either needs the top to be routed again.
 
+The clean rebuild
+-----------------
+
+On the top of build B in runs/route3.rst the check found three other nets,
+all on D pins of window registers, at 200.4 to 200.6 on Metal4 and above::
+
+    antenna_strict: gate in cell mythen_ec at (1637.775, 976.200) um: worst ratio 200.6, instance u_window.win_filter[7]$_DFF_P_ (sg13g2_sdfrbpq_2) pin D net _00097_, rules Ant.b_Metal4 Ant.b_Metal5 Ant.b_TopMetal1 Ant.b_TopMetal2
+    antenna_strict: FAIL mythen_ec: 24 markers on 6 gates
+
+The partition of the same build passed. OpenROAD's own checker reads the
+first of these nets at 199.48 on Metal4 (``check_antennas -net _00097_
+-verbose``), just under its limit of 200. The route stage repairs antennas
+only where that checker finds a violation, and ``repair_antennas
+-ratio_margin 20`` on the detailed routes found none, since it judges the
+global routes (``GRT-0012 Found 0 antenna violations``).
+
+Antenna repair with a margin before detailed routing
+----------------------------------------------------
+
+In a scratch copy of the flow, the top's route stage was run on build B's
+``5_1_grt.odb`` with ``repair_antennas -iterations 1 -ratio_margin 20
+-diode_only`` on the global routes ahead of filling and detailed routing,
+followed by ``detailed_placement`` and an incremental global route. The
+first try, without ``-diode_only``, inserted 82 jumpers on 67 nets and
+stopped the router with ``[ERROR DRT-0352] Input route guides are
+congested``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, from build B's 5_1_grt.odb
+     - Build B's route stage
+     - With the repair before detailed routing
+   * - Diodes before detailed routing
+     - 0
+     - 135 (87 nets)
+   * - Diodes in the rounds after it
+     - 100, 7
+     - 14, 3
+   * - Router violations
+     - 0
+     - 0
+   * - Final stage, setup / fast hold (extracted)
+     - +0.332 / +0.009 ns
+     - +0.434 / +0.038 ns
+   * - Strict antenna check
+     - 24 markers on 6 gates
+     - PASS, no marker (716 s)
+
+The stage took 30 minutes on four threads against 11 on seven in the build.
+The change is not in the flow: adding it changes the route stage of both
+levels, and no full build with it has been made or signed off. The
+partition's route was not tried with it.
+
 Kit deck against strict deck
 ----------------------------
 
@@ -128,7 +182,8 @@ report and a report without rule Ant.i.
 Not checked
 -----------
 
-* The top was not routed again, so the fix of ``net2408`` is untested.
+* The repair before detailed routing was tried on the top of build B only,
+  in a scratch copy, and is not in the flow.
 * A marker inside the partition is reported in the partition's coordinates
   with one example placement, since the report keeps no more. That path was
   tried on a small two-level layout only, where no net names exist.

@@ -117,7 +117,7 @@ run did not reach that figure.
      - 0
      - 291,830
    * - ``route2.rst``, pass 4, mythen_leg
-     - this flow
+     - ae98567
      - GDS, sign-off run: SIGNOFF PASS
      - +0.266 (extracted)
      - 0
@@ -126,7 +126,7 @@ run did not reach that figure.
      - 0
      - 315,340
    * - ``route2.rst``, pass 4, mythen_ec
-     - this flow
+     - ae98567
      - GDS, sign-off run: SIGNOFF PASS; flat timing passes
      - +0.162 (extracted)
      - 0
@@ -134,9 +134,45 @@ run did not reach that figure.
      - 6 (report)
      - 0 (router)
      - 292,704 (global route)
+   * - ``route3.rst``, build A, mythen_leg
+     - 8ecd6bf
+     - GDS, sign-off run: SIGNOFF PASS with ``--record`` (FAIL on record without it)
+     - +0.644 (extracted)
+     - 0
+     - +0.033
+     - 61
+     - 0
+     - 315,234
+   * - ``route3.rst``, build A, mythen_ec
+     - 8ecd6bf
+     - GDS, sign-off run stopped in DRC after capacitance failed
+     - -1.996 (global route); +0.428 (final stage)
+     - -1.996 (global route)
+     - +0.075 (final stage)
+     - 1
+     - 0 (router)
+     - -
+   * - ``route3.rst``, build B, mythen_leg
+     - 6a39300 (stages), 169b6de (checks)
+     - GDS, ``make signoff``: SIGNOFF PASS
+     - +0.453 (extracted)
+     - 0
+     - +0.058
+     - 72
+     - 0
+     - 315,288
+   * - ``route3.rst``, build B, mythen_ec
+     - 6a39300 (stages), 169b6de (checks)
+     - GDS, ``make signoff``: SIGNOFF PASS; strict antenna check fails
+     - +0.438 (extracted)
+     - 0
+     - +0.035 (sign-off); +0.059 (flat timing)
+     - 1
+     - 0
+     - 293,935
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
 ``mutants.rst`` (mutant survivors and coverage), ``antenna.rst`` (the
 strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
-the routed databases).
+the routed databases). ``route3.rst`` records the two clean builds.

@@ -163,13 +163,18 @@ The IR sum passed::
     ir_sum: PASS VSS: 0.071 + 0.222 = 0.293 % (at most 3.0 %)
 
 The scan shift and four-state reset simulations of both levels passed
-(``SCAN PASS`` and ``RESET-X PASS`` twice each) in a run beside the top's
-sign-off run, on the same netlists. The strict antenna check
+(``SCAN PASS`` and ``RESET-X PASS`` twice each), in ``make signoff`` and in
+an earlier run beside the top's sign-off run. The strict antenna check
 passed the partition and failed the top on three nets at 200.4 to 200.6
 against 200 (runs/antenna.rst), so ``make signoff`` ends with a failure
 although both sign-off runs pass.
 
-SCRIPTS_LINES
+``make signoff`` then wrote the top's abstract and its three timing views
+through make (``build/mythen_ec/views``), and the floorplan check passed on
+the placed and routed partition and on the routed top::
+
+    FLOORPLAN PASS mythen_leg: 0 failed []
+    FLOORPLAN PASS mythen_ec: 0 failed []
 
 Not run or not checked
 ----------------------

@@ -81,7 +81,7 @@ finding or a failing test.
 | Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.453 ns (func, slow); hold +0.059 ns (fast) | `make flat-timing` in `make signoff`, runs/route3.rst |
 | Static IR drop, sum of both levels | 3% | 0.057% (partition) + 0.934% (top) = 0.990% on VDD, 0.293% on VSS | `make ir-sum` in `make signoff` |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff` |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, run beside `make signoff` on build B |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff` |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | runs/place12.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |

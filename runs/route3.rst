@@ -176,6 +176,16 @@ the placed and routed partition and on the routed top::
     FLOORPLAN PASS mythen_leg: 0 failed []
     FLOORPLAN PASS mythen_ec: 0 failed []
 
+The strict antenna check came last. It passed the partition and failed the
+top as in the earlier run, and ``make signoff`` ended::
+
+    antenna_strict: FAIL mythen_ec: 24 markers on 6 gates
+    signoff: a check failed, see above
+    make: *** [flow/signoff.mk:11: signoff] Error 1
+
+The whole ``make signoff`` took 4 hours 46 minutes, of which the top's DRC
+took almost three.
+
 Not run or not checked
 ----------------------
 

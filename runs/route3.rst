@@ -183,7 +183,7 @@ top as in the earlier run, and ``make signoff`` ended::
     signoff: a check failed, see above
     make: *** [flow/signoff.mk:11: signoff] Error 1
 
-The whole ``make signoff`` took 4 hours 46 minutes, of which the top's DRC
+The whole ``make signoff`` took 4 hours 25 minutes, of which the top's DRC
 took almost three.
 
 Not run or not checked

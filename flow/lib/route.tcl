@@ -12,6 +12,19 @@ if {$block eq "trial"} {
   set_routing
 }
 
+# Repair antennas on the global routes with a margin, ahead of detailed routing
+# The rounds after detailed routing repair only what OpenROAD's checker reads over 200,
+# and it read a top's nets at 199.5 that the kit's deck, with diodes counted only where
+# the net already joins them, read at 200.4 to 200.6 (runs/antenna.rst). Diodes only:
+# jumpers crowded the guides until the router stopped (DRT-0352). Set per level.
+if {[info exists route(global_antenna_margin)]} {
+  repair_antennas -iterations 1 -ratio_margin $route(global_antenna_margin) -diode_only
+  global_route -start_incremental
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -allow_congestion
+}
+
 # Fill the rows ahead of routing
 # Plain fill cells only, since the decap cells break Metal1 spacing in the kit's deck.
 if {[info exists route(fill_cells)]} {

@@ -137,3 +137,7 @@ set route(partition_diode) sg13g2_antennanp
 # The first top route held 3 violations from iteration 7 to 53 of 64, so more iterations
 # buy nothing; each antenna round reruns the router with the same limit
 set droute(iterations) 16
+# Antenna repair on the global routes with a 20% margin (runs/antenna.rst). The partition
+# passes the strict antenna check without it, and its global routes overflow over the SRAM
+# pair, where the global router's repair stops.
+set route(global_antenna_margin) 20

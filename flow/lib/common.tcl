@@ -376,3 +376,30 @@ proc report_clock_arrivals {stage} {
     }
   }
 }
+
+# Record every cell's master and place
+proc cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $places
+}
+
+# Legalise the cells that are new or changed since the places were recorded
+# Every other cell is locked for the placer, so that legalisation moves no routed neighbour.
+proc legalise_changes {block places} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst isFixed] || ![dict exists $places $name]} continue
+    if {[dict get $places $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    lappend locked $inst [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+  detailed_placement
+  foreach {inst status} $locked {
+    $inst setPlacementStatus $status
+  }
+  check_placement -verbose
+}

@@ -47,6 +47,12 @@ for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
   global_connect
   detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $droute(iterations) -verbose 1
 }
+
+# Diodes at gates near the limit, which the rounds above leave alone, a round or two
+if {[info exists route(antenna_margin)]} {
+  source flow/lib/antenna.tcl
+  for {set round 1} {$round <= 2 && [antenna_margin_round $round] > 0} {incr round} {}
+}
 check_antennas -report_file $output/reports/5_route_antenna.rpt
 set violations [detailed_route_num_drvs]
 puts "5_route: $violations detailed routing violations"

@@ -38,20 +38,25 @@ detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $dro
 
 # Repair antennas with diodes and route the touched nets again, a few rounds at most
 # The global router's own repair stops on the overflow over the SRAM pair, so the
-# repair runs on the detailed routes.
-for {set round 1} {$round <= 3 && [check_antennas] > 0} {incr round} {
-  remove_fillers
-  repair_antennas -iterations 1 -ratio_margin 20
-  detailed_placement
-  filler_placement $route(fill_cells)
-  global_connect
-  detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $droute(iterations) -verbose 1
-}
-
-# Diodes at gates near the limit, which the rounds above leave alone, a round or two
+# repair runs on the detailed routes. A round repairs the checker's violations if there
+# are any, and otherwise puts diodes at the gates near the limit, which the checker's
+# repair leaves alone. Each round's routing can move other nets, so the rounds go on
+# until neither finds a gate.
 if {[info exists route(antenna_margin)]} {
   source flow/lib/antenna.tcl
-  for {set round 1} {$round <= 2 && [antenna_margin_round $round] > 0} {incr round} {}
+}
+for {set round 1} {$round <= 5} {incr round} {
+  if {[check_antennas] > 0} {
+    puts "5_route: antenna round $round repairs the checker's violations"
+    remove_fillers
+    repair_antennas -iterations 1 -ratio_margin 20
+    detailed_placement
+    filler_placement $route(fill_cells)
+    global_connect
+    detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $droute(iterations) -verbose 1
+  } elseif {![info exists route(antenna_margin)] || [antenna_margin_round $round] == 0} {
+    break
+  }
 }
 check_antennas -report_file $output/reports/5_route_antenna.rpt
 set violations [detailed_route_num_drvs]

@@ -141,8 +141,8 @@ set droute(iterations) 16
 # passes the strict antenna check without it, and its global routes overflow over the SRAM
 # pair, where the global router's repair stops.
 set route(global_antenna_margin) 20
-# Antenna diodes after detailed routing beside gates within 5% of the limit, or 50% at
+# Antenna diodes after detailed routing beside gates within 5% of the limit, or 35% at
 # macro pins (runs/antenna.rst)
 set route(diode) sg13g2_antennanp
 set route(antenna_margin) 5
-set route(macro_antenna_margin) 50
+set route(macro_antenna_margin) 35

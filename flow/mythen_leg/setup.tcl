@@ -88,9 +88,9 @@ set cts(sram_lead) 0.4
 set cts(max_sink_distance) 150
 set droute(iterations) 64
 # Antenna diodes: beside the gates behind the inputs ahead of global routing, and after
-# detailed routing beside gates within 5% of the limit, or 50% at the SRAMs' pins, whose
-# LEF gate area exceeds the layout's (runs/antenna.rst)
+# detailed routing beside gates within 5% of the limit, or 35% at the SRAMs' pins, whose
+# LEF gate area exceeds the layout's by about 40% (runs/antenna.rst)
 set route(diode) sg13g2_antennanp
 set route(before_global) flow/mythen_leg/input_diodes.tcl
 set route(antenna_margin) 5
-set route(macro_antenna_margin) 50
+set route(macro_antenna_margin) 35

@@ -142,9 +142,102 @@ congested``.
      - PASS, no marker (716 s)
 
 The stage took 30 minutes on four threads against 11 on seven in the build.
-The change is not in the flow: adding it changes the route stage of both
-levels, and no full build with it has been made or signed off. The
-partition's route was not tried with it.
+Commit a1b5f3b then put the change into the top's route stage; the
+partition's route was not tried with it. The builds with it follow.
+
+Builds C and D: the margin on the global routes alone
+-----------------------------------------------------
+
+Commit a1b5f3b put the repair above into the top's route stage. Two clean
+builds were made with it (runs/route4.rst): build C by ``make signoff``,
+build D by ``make signoff-build`` alone. The strict check was run on each
+layout by hand, into folders of its own, while the sign-off runs went on.
+Neither passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Site
+     - Build C
+     - Build D
+   * - Top, window register D pins
+     - ``_00087_`` 200.9 on Metal4
+     - ``net5843`` 200.1 on Metal4
+   * - Top, a partition gate behind a ``coef_wdata`` input
+     - 218.2 in ``u_leg2``, Metal4 and above
+     - 214.9 in ``u_leg1``
+   * - Partition, SRAM 1 address pin
+     - 211.2 on Metal3
+     - 242.6
+   * - Partition, cell pins
+     - none
+     - ``_32676_`` B 257.0, ``place4832`` A 200.2
+
+OpenROAD's checker, run with ``check_antennas -verbose`` on the same routed
+databases, read these sites as follows:
+
+* ``_00087_`` at 199.95 against 200 on Metal4, just under its limit. Its
+  repair, which acts only on violations, left it.
+* The SRAM address pin ``A_ADDR[4]`` of build C at 149.24 on Metal3, where
+  the deck read 211.2. The SRAM's LEF gives each address pin a gate area of
+  0.20085 um2; the deck measures a smaller one in its layout. The next
+  SRAM pins in build C were the clock pins, at 96 of 200.
+* The partition's gate behind ``coef_wdata[10]`` or ``[11]`` of ``u_leg2`` is
+  not seen at the top at all, since the abstract has no antenna values. The
+  top's diode for that pin, 6 um above the edge, joins the net, but the deck
+  finds the partition's gate on Metal4 and above without it.
+* ``_32676_`` B of build D at 256.52 on Metal2, marked VIOLATED by the
+  checker itself: the three repair rounds of the route stage had run out
+  and the stage does not stop on an antenna violation.
+
+Diodes at gates near the limit
+------------------------------
+
+Commit b2115b9 (with c4376fe before it) changes both levels' route stages
+and the partition's global-route stage (``flow/lib/antenna.tcl``):
+
+* Ahead of global routing, the partition puts an ``sg13g2_antennanp``
+  beside each gate behind each of its inputs but the clock: 305 diodes. At
+  the top the diode then joins the net on the partition's lowest metal,
+  whatever the top's route to the pin.
+* After detailed routing, each round first repairs the checker's own
+  violations as before. With none left, it reads ``check_antennas
+  -verbose`` for every net and puts a diode beside every gate pin whose
+  ratio on any layer lies within 5% of its limit, or within 35% at a macro
+  pin. Only the new diodes are legalised; the nets that gain one lose their
+  wires and are routed again from incremental global routes. The rounds go
+  on, five at most, until neither finds a gate. The report parser fails on
+  any line that it does not know.
+
+The first version (c4376fe, build E) ran two margin rounds after the repair
+rounds and no check after them, with 50% at macro pins. Its second margin
+round put a diode on an SRAM clock pin; routing that net again moved an
+SRAM address net, which the checker then read at 298.6 on Metal2, and the
+strict check failed the partition at 338.6 on that pin::
+
+    antenna_strict: FAIL mythen_leg: 12 markers on 2 gates
+
+Build E was stopped at the top's route stage. In b2115b9 the rounds
+alternate until both checks are clear, and the macro margin is 35%.
+
+Build E2 at b2115b9 routed the partition in three repair rounds and one
+margin round, whose three diodes include one on SRAM 2's clock pin, and the
+fifth round found nothing::
+
+    5_route: margin round 4, 3 gate pins within 5% of their limit (35% at macros)
+    5_route: margin round 5, 0 gate pins within 5% of their limit (35% at macros)
+    5_route: 0 detailed routing violations
+
+The strict check passed its partition::
+
+    antenna_strict: PASS mythen_leg: no antenna markers (limit 200, no diode counted below the layer that joins it)
+
+The top took two repair rounds and one margin round, with seven diodes at
+two window-register D pins, a buffer on the partition input net
+``coef_wdata[24]`` and four register-port input buffers, and its fourth round found nothing. The strict check passed
+the assembled layout in 634 s::
+
+    antenna_strict: PASS mythen_ec: no antenna markers (limit 200, no diode counted below the layer that joins it)
 
 Kit deck against strict deck
 ----------------------------
@@ -182,8 +275,11 @@ report and a report without rule Ant.i.
 Not checked
 -----------
 
-* The repair before detailed routing was tried on the top of build B only,
-  in a scratch copy, and is not in the flow.
+* The margins (5% at cell pins, 35% at macro pins) rest on the sites of
+  builds C and D. A wider gap between OpenROAD's checker and the deck on
+  another pin would pass the route stage and fail the strict check.
+* The diodes' cost in timing was not separated from the spread between
+  builds (runs/repeat.rst).
 * A marker inside the partition is reported in the partition's coordinates
   with one example placement, since the report keeps no more. That path was
   tried on a small two-level layout only, where no net names exist.

@@ -150,9 +150,10 @@ Builds C and D: the margin on the global routes alone
 
 Commit a1b5f3b put the repair above into the top's route stage. Two clean
 builds were made with it (runs/route4.rst): build C by ``make signoff``,
-build D by ``make signoff-build`` alone. The strict check was run on each
-layout by hand, into folders of its own, while the sign-off runs went on.
-Neither passed:
+build D by ``make signoff-build`` alone. The strict check was run on the
+top of C and on both levels of D by hand, into folders of its own, while
+the sign-off runs went on; ``make signoff`` ran it on C's partition at its
+end. Neither build passed:
 
 .. list-table::
    :header-rows: 1
@@ -170,14 +171,15 @@ Neither passed:
      - 211.2 on Metal3
      - 242.6
    * - Partition, cell pins
-     - none
+     - ``hold6306`` A on ``seq_phase[2]`` 205.0
      - ``_32676_`` B 257.0, ``place4832`` A 200.2
 
 OpenROAD's checker, run with ``check_antennas -verbose`` on the same routed
 databases, read these sites as follows:
 
-* ``_00087_`` at 199.95 against 200 on Metal4, just under its limit. Its
-  repair, which acts only on violations, left it.
+* ``_00087_`` at 199.95 against 200 on Metal4, and ``seq_phase[2]`` in C's
+  partition at 199.62, just under the limit. The repair, which acts only
+  on violations, left them.
 * The SRAM address pin ``A_ADDR[4]`` of build C at 149.24 on Metal3, where
   the deck read 211.2. The SRAM's LEF gives each address pin a gate area of
   0.20085 um2; the deck measures a smaller one in its layout. The next

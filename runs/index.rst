@@ -170,9 +170,65 @@ run did not reach that figure.
      - 1
      - 0
      - 293,935
+   * - ``route4.rst``, build C, mythen_leg
+     - a1b5f3b
+     - GDS, ``make signoff``: SIGNOFF PASS; strict antenna check fails
+     - +0.379 (extracted)
+     - 0
+     - +0.044
+     - 42
+     - 0
+     - 315,452
+   * - ``route4.rst``, build C, mythen_ec
+     - a1b5f3b
+     - GDS, ``make signoff``: SIGNOFF PASS; strict antenna check fails
+     - +0.542 (extracted)
+     - 0
+     - +0.066
+     - 3
+     - 0
+     - 293,258
+   * - ``route4.rst``, build D, both levels
+     - a1b5f3b
+     - GDS, no sign-off run; strict antenna check fails both levels
+     - +0.478 / +0.490 (final stage)
+     - 0
+     - +0.027 / +0.052 (final stage)
+     - 42 / 6
+     - 0 (router)
+     - -
+   * - ``route4.rst``, build E, mythen_leg
+     - c4376fe
+     - GDS, strict antenna check fails; build stopped in the top's route
+     - +0.314 (final stage)
+     - 0
+     - +0.034 (final stage)
+     - 69
+     - 0 (router)
+     - -
+   * - ``route4.rst``, build E2, mythen_leg
+     - b2115b9
+     - GDS, ``make signoff``: SIGNOFF PASS; strict antenna check passes
+     - +0.313 (extracted)
+     - 0
+     - +0.046
+     - 69
+     - 0
+     - 317,110
+   * - ``route4.rst``, build E2, mythen_ec
+     - b2115b9
+     - GDS, ``make signoff``: SIGNOFF PASS; strict antenna check passes
+     - +0.123 (extracted)
+     - 0
+     - +0.022
+     - 6
+     - 0
+     - 293,403
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
 ``mutants.rst`` (mutant survivors and coverage), ``antenna.rst`` (the
 strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
-the routed databases). ``route3.rst`` records the two clean builds.
+the routed databases). ``route3.rst`` records the two clean builds A and B,
+``route4.rst`` builds C to E2, and ``repeat.rst`` where the builds stop
+repeating.

@@ -4,7 +4,7 @@ Where the builds stop repeating
 Two clean builds at commit 6a39300 placed the partition differently
 (runs/route3.rst), although synthesis and the floorplan gave the same files.
 These runs find the step. All read the same ``2_floorplan.odb`` of the
-partition (MD5 ``5bc2b78b``), from the clean build at commit a1b5f3b
+partition (MD5 ``5bc2b78b``), from build C at commit a1b5f3b
 (runs/route4.rst); its ``1_synth.v`` (``bd5925a6``) and floorplan were
 made again in a second checkout and came out byte for byte the same. The
 tools were OpenROAD 26Q2 and Yosys 0.69.

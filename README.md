@@ -12,7 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build B in runs/route3.rst,
+The picture is the routed top level of build E2 in runs/route4.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`): the strip along the north edge and the four
 partitions below it, the east pair mirrored. doc/layout_leg.png is the routed
@@ -25,24 +25,19 @@ and `doc/integration.rst` is for chip integration.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in build B of runs/route3.rst, a single
-`make signoff` started from an empty build folder in a fresh clone: the
-partition `mythen_leg` with 28 checks and the top `mythen_ec` with 30, DRC
-with the kit's extra rules included. Every stage of that build ran with the
-flow of commit 6a39300, and the sign-off runs and the project's checks ran at
-commit 169b6de, whose changes from 6a39300 are in make files, checks and
-records that no stage reads. The figures below come from that build unless
-their row names another run.
+Both levels give **SIGNOFF PASS** in build E2 of runs/route4.rst, a single
+`make signoff` started from an empty build folder in a fresh clone at commit
+b2115b9: the partition `mythen_leg` with 28 checks and the top `mythen_ec`
+with 30, DRC with the kit's extra rules included. The figures below come from
+that build unless their row names another run. The commits after b2115b9
+change only records.
 
-Of the project's own checks on the same layouts, flat timing, the IR sum, the
-scan and reset simulations and the floorplan check pass. The strict antenna
-check fails the top on three nets at 200.4 to 200.6 against a limit of 200,
-so `make signoff` itself ends with a failure (see Open items).
-
-The commits after 169b6de add the repaired ECO stage, which the build does
-not use, and the bench additions of runs/mutants.rst. Those bench, coverage,
-mutant and gate-level runs were run on build B's layouts with `signoff run
---only` and pass, but no full sign-off run has been made at a later commit.
+Of the project's own checks in the same `make signoff`, flat timing in all
+four contexts, the IR sum, the scan and reset simulations of both levels,
+the top's views, the floorplan check and the strict antenna check of both
+GDS files pass, so `make signoff` passed as a whole. The strict antenna
+check needed the antenna margins of commits c4376fe and b2115b9
+(runs/antenna.rst).
 
 **RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The outline that 53%
 placed utilization in the partition gives, derived in `doc/plan.rst` under
@@ -58,28 +53,28 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench, `signoff run` of both levels, runs/route3.rst |
+| Throughput | 16 cycles per sample | 16 | bench, `signoff run` of both levels, runs/route4.rst |
 | Strobe to cleaned sample | 32 cycles | 29 | same |
 | Cells, four partitions and top | about 88,000 | 88,790 synthesized | runs/lanes.rst, commit 520301f |
-| Mutants, all modules | 26 of 30 | 28 of 30 | top sign-off run and `--only` run at commit e41c5b5; survivors in runs/mutants.rst |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | top sign-off run; survivors in runs/mutants.rst |
 | Mutants, control | 14 of 20 | 18 of 20 | same |
-| Line and branch coverage | 90% | 100% lines, 100% branches (203 of 203) | `--only` run at commit e41c5b5 (99.5%, 202 of 203, in the top sign-off run) |
-| Partition setup, slow corner, extracted | slack 0 | +0.453 ns | partition sign-off run, runs/route3.rst |
-| Partition hold, fast corner, extracted | slack 0 | +0.058 ns (shift mode; +0.064 ns in func) | same |
-| Partition clock slew, typical corner | 150 ps | 118 ps worst, all 1,757 pins met | same |
+| Line and branch coverage | 90% | 100% lines, 100% branches | same |
+| Partition setup, slow corner, extracted | slack 0 | +0.313 ns | partition sign-off run, runs/route4.rst |
+| Partition hold, fast corner, extracted | slack 0 | +0.046 ns (shift and func) | same |
+| Partition clock slew, typical corner | 150 ps | 110 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 21.13 mW | same |
-| Partition utilization, placed / routed | 53% | 54.0% / 58.1% | runs/route3.rst |
-| Partition global-route overflow | 0 | 72 cells, over the SRAM pair | runs/route3.rst |
-| Top setup, slow corner, extracted | slack 0 | +0.438 ns | top sign-off run, runs/route3.rst |
-| Top hold, fast corner, extracted | slack 0 | +0.035 ns (func and shift) | same |
+| Partition power, typical corner, workload | - | 21.04 mW | same |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs, runs/route4.rst |
+| Partition global-route overflow | 0 | 69 cells, over the SRAM pair | runs/route4.rst |
+| Top setup, slow corner, extracted | slack 0 | +0.123 ns | top sign-off run, runs/route4.rst |
+| Top hold, fast corner, extracted | slack 0 | +0.022 ns (func and shift) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 98.14 mW | same |
-| Top DRC | no marker | 0 markers (171 minutes) | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | partition clean; top 200.6 worst, on 3 nets | `make antenna-strict`, runs/antenna.rst |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.453 ns (func, slow); hold +0.059 ns (fast) | `make flat-timing` in `make signoff`, runs/route3.rst |
-| Static IR drop, sum of both levels | 3% | 0.057% (partition) + 0.934% (top) = 0.990% on VDD, 0.293% on VSS | `make ir-sum` in `make signoff` |
+| Top power, typical corner, workload | - | 97.64 mW | same |
+| Top DRC | no marker | 0 markers (116 minutes) | same |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, runs/antenna.rst |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.123 ns (func, slow); hold +0.022 ns (fast) | `make flat-timing`, runs/route4.rst |
+| Static IR drop, sum of both levels | 3% | 0.046% (partition) + 1.150% (top) = 1.196% on VDD, 0.320% on VSS | `make ir-sum` in `make signoff` |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff` |
 | Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff` |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
@@ -88,25 +83,28 @@ finding or a failing test.
 
 ## Open items
 
-- The strict antenna check (`make antenna-strict`) fails the top of build B
-  on three window-register nets at 200.4 to 200.6 against 200, so `make
-  signoff` ends with a failure although both sign-off runs pass. The kit's
-  own deck, the sign-off command and OpenROAD's checker (199.48) pass them.
-  Antenna repair with a 20% margin on the global routes ahead of detailed
-  routing cleared all three in a scratch run of the top's route stage, with
-  timing as good or better (runs/antenna.rst). It is not yet in the flow,
-  since it changes the route stage of both levels and needs a full build.
-- The builds are not repeatable: two clean builds gave different placed
-  partitions, and their figures then differ by up to 0.2 ns of setup at each
-  level (runs/route3.rst). Each full run therefore renews
-  `runs/signoff.csv` with `--record`. Only two clean builds have been made,
-  so the spread is not known.
-- The partition's global route overflows in 72 cells over the SRAM pair: the
+- The top's margins in build E2 are thin: setup +0.123 ns and fast-corner
+  hold +0.022 ns, against +0.542 and +0.066 ns in build C of the commit
+  before the margin diodes. The worst setup path lies inside the top, off
+  the new diodes' nets; the share of the diodes and of the spread between
+  builds was not separated (runs/route4.rst).
+- The builds are not repeatable: OpenROAD's `repair_design` after global
+  placement gives a result that follows the process's memory layout, at one
+  thread from one checkout to another and at seven threads from run to run
+  (runs/repeat.rst). Builds C and D of one commit then differed by 0.1 ns of
+  partition setup. Each full run therefore renews `runs/signoff.csv` with
+  `--record`.
+- The partition's global route overflows in 69 cells over the SRAM pair: the
   supply stacks to the SRAMs' Metal4 bars take the router's Metal5 capacity.
   Detailed routing converges to no violation regardless.
 - `make signoff` stops at a level's route stage when the router leaves any
-  violation.
-- The ECO stage (`make eco`, runs/eco.rst) now routes clean and repairs hold
+  violation. The route stage does not stop on an antenna violation that its
+  five rounds leave; the sign-off run's antenna check and the strict check
+  judge the result.
+- The antenna margins of the route stage (5% at cell pins, 35% at macro
+  pins) rest on the sites of builds C and D, where OpenROAD's checker read
+  an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
+- The ECO stage (`make eco`, runs/eco.rst) routes clean and repairs hold
   on the routed partition, but the final stage and the GDS read `5_route.odb`,
   so an ECO does not reach the hand-off, and no sign-off run has read its
   result.
@@ -134,8 +132,7 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 7 minutes (435 s) on 15 cores in a fresh clone
-at commit 755d5a6, with an empty HOME.
+on both levels. It passed in 7 minutes (380 s) on 15 cores in a fresh clone at commit 7d37b5c, whose flow and checks are those of build E2, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
@@ -144,11 +141,11 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build B of runs/route3.rst the build took 17 minutes for the partition and 16
-for the top on seven threads. The partition's sign-off run took 10 minutes and
-the top's almost three hours, nearly all of it in one single-threaded rule set
-of the kit's DRC deck (latch-up rules LU.c and LU.c1) on the flat assembled
-GDS.
+build E2 of runs/route4.rst the build took 13 minutes for the partition and 25 for the top on seven
+threads. The partition's sign-off run took 10 minutes and the top's 1 hour 55 minutes,
+most of it in one single-threaded rule set of the kit's DRC deck (latch-up
+rules LU.c and LU.c1) on the flat assembled GDS. The whole `make signoff`
+took 3 hours 18 minutes.
 
 | Command | Result |
 | --- | --- |
@@ -171,9 +168,9 @@ GDS.
 | `make bench-lanes16` | the bench on a generated 16-lane package |
 
 A stage reruns only when the content of its inputs changes. The thread count
-is one of those inputs (`NUM_THREADS`, 7 by default), because the tools give
-the same result only on the same count, so a make with another count rebuilds
-every stage. `build/` is written afresh by each run and is not kept in the
+is one of those inputs (`NUM_THREADS`, 7 by default), so a make with another
+count rebuilds every stage. Even on the same count a rerun of the placement
+stage can differ in a few cells (runs/repeat.rst). `build/` is written afresh by each run and is not kept in the
 repository.
 
 ## Layout of the repository

@@ -32,7 +32,7 @@ trial:
 # content changes, so a stage reruns on changed content and never on dates alone.
 define write_inputs
 	@mkdir -p $(@D)
-	@$3 tclsh flow/lib/inputs.tcl $1 $2 $(NUM_THREADS) > $@.new
+	@$3 tclsh flow/lib/inputs.tcl $1 $2 $(call stage_threads,$2) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$1 $2: inputs changed"; fi
 endef
 
@@ -58,7 +58,13 @@ define run_stage
 	@echo "$(BLOCK) $1: done"
 endef
 
-OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+# OpenROAD runs each stage at a fixed path with a fixed environment (flow/fixed_path.sh).
+# The stages that repair timing run on one thread, since their results otherwise follow
+# the memory layout that the threads leave (runs/repeat.rst).
+SERIAL_STAGES := place cts grt
+stage_threads = $(if $(filter $1,$(SERIAL_STAGES)),1,$(NUM_THREADS))
+openroad_stage = NUM_THREADS=$(call stage_threads,$1) flow/fixed_path.sh openroad -no_init -exit -threads $(call stage_threads,$1)
+OPENROAD := $(call openroad_stage,any)
 
 $(OUT)/1_synth.v: $(HASHES)/synth.txt
 	$(call run_stage,1_synth,yosys -c flow/lib/synth.tcl)
@@ -67,17 +73,17 @@ $(OUT)/2_floorplan.odb: $(HASHES)/floorplan.txt
 	$(call run_stage,2_floorplan,$(OPENROAD) flow/lib/floorplan.tcl)
 
 $(OUT)/3_place.odb: $(HASHES)/place.txt
-	$(call run_stage,3_place,$(OPENROAD) flow/lib/place.tcl)
+	$(call run_stage,3_place,$(call openroad_stage,place) flow/lib/place.tcl)
 
 # Route globally on the placed block, with a report and a map of the overflow
 $(OUT)/reports/congestion.rpt: $(HASHES)/congestion.txt
 	$(call run_stage,congestion,xvfb-run -a openroad -no_init -gui -no_splash -exit -threads $(NUM_THREADS) flow/lib/congestion.tcl)
 
 $(OUT)/4_cts.odb: $(HASHES)/cts.txt
-	$(call run_stage,4_cts,$(OPENROAD) flow/lib/cts.tcl)
+	$(call run_stage,4_cts,$(call openroad_stage,cts) flow/lib/cts.tcl)
 
 $(OUT)/5_1_grt.odb: $(HASHES)/grt.txt
-	$(call run_stage,5_1_grt,$(OPENROAD) flow/lib/grt.tcl)
+	$(call run_stage,5_1_grt,$(call openroad_stage,grt) flow/lib/grt.tcl)
 
 $(OUT)/5_route.odb: $(HASHES)/route.txt
 	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)

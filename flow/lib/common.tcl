@@ -96,6 +96,16 @@ proc read_wire_model {} {
   }
 }
 
+# Set the slew limit of a level's repairs, where its setup gives flow(max_transition) in ns
+# The limit is the flow's only: the final stage's SDC and sign-off keep the Liberty limits.
+proc set_repair_slew_limit {} {
+  global flow
+  if {[info exists flow(max_transition)]} {
+    set_max_transition $flow(max_transition) [current_design]
+    puts "repair slew limit: $flow(max_transition) ns"
+  }
+}
+
 # Open the database that an earlier stage wrote
 proc open_stage {name} {
   global output

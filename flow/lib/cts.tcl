@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 open_stage 3_place
+set_repair_slew_limit
 set_dont_use $kit(dont_use)
 set_routing
 
@@ -16,6 +17,7 @@ report_cts -out_file $output/reports/4_cts_tree.rpt
 # Time against the built tree
 set ::clock_tree_built 1
 read_timing
+set_repair_slew_limit
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -3,6 +3,7 @@
 source flow/lib/common.tcl
 set ::clock_tree_built 1
 open_stage 4_cts
+set_repair_slew_limit
 set_propagated_clock [all_clocks]
 set_dont_use $kit(dont_use)
 set_routing

@@ -45,6 +45,8 @@ if {$stage eq "synth"} {
   }
 } else {
   lappend files flow/lib/common.tcl /opt/signoff/sdc.tcl {*}$flow(sdc) $kit(tech_lef) $kit(cell_lef)
+  # OpenROAD's stages run through this wrapper
+  lappend files flow/fixed_path.sh
   foreach corner $kit(corners) {
     lappend files $kit(cell_lib,$corner)
     foreach macro $synth(macros) {

@@ -2,6 +2,7 @@
 
 source flow/lib/common.tcl
 open_stage 2_floorplan
+set_repair_slew_limit
 set_dont_use $kit(dont_use)
 set_routing
 

@@ -58,11 +58,16 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
 }
-check_antennas -report_file $output/reports/5_route_antenna.rpt
+set antennas [check_antennas -report_file $output/reports/5_route_antenna.rpt]
+puts "5_route: $antennas nets over the antenna limit"
 set violations [detailed_route_num_drvs]
 puts "5_route: $violations detailed routing violations"
 
+# Save the database for reading, and stop the build on any violation that is left
 save_stage 5_route
 if {$violations > 0} {
   error "5_route: $violations violations remain, see $output/reports/5_route_drc.rpt"
+}
+if {$antennas > 0} {
+  error "5_route: $antennas nets over the antenna limit remain, see $output/reports/5_route_antenna.rpt"
 }

@@ -1,6 +1,11 @@
 # Top level settings
 
 set flow(sdc) constraints/mythen_ec/func.sdc
+# Slew limit of the repairs, half the Liberty's 2.5 ns
+# In build E2 the worst path at sign-off (+0.123 ns) ran through a flip-flop output at
+# 1.0 ns of slew (0.38 pF) and a nor3 output at 1.71 ns (0.17 pF), 2.7 ns of the path,
+# which repair_design left inside the Liberty limit less its 30% margin (runs/route5.rst).
+set flow(max_transition) 1.25
 
 # Synthesis
 # The partition comes in as a black box from its timing view, by flow/mythen_ec/synth.tcl.
@@ -110,14 +115,18 @@ set cts(partition_delay_step) 0.1
 set cts(partition_delay_buffers) 8
 set cts(setup_margin) 0.05
 # Fast-corner hold fell by 0.051 ns from global route to the extracted layout, to +0.008 ns,
-# and flat timing read the cnv_clean outputs up to 0.021 ns worse than the top alone
-set cts(hold_margin) 0.1
+# and flat timing read the cnv_clean outputs up to 0.021 ns worse than the top alone.
+# In build E2 the global route's repair stopped at +0.075 ns and sign-off read +0.022 ns,
+# on a scan link between two leaves of the tree 0.2 ns apart (runs/route5.rst).
+set cts(hold_margin) 0.15
 
 # Repair at global route
-# With the kit's corrected wire model, the routed database's estimate reads 0.4 to 0.6 ns
-# worse than sign-off's extracted setup slack at both levels, so a small margin serves.
+# With the kit's corrected wire model, the routed database's estimate read 0.3 to 0.6 ns
+# worse than sign-off's extracted setup slack in builds B to D, but in build E2 the top
+# read +0.104 ns at global route and +0.123 ns at sign-off, so the margin is no longer
+# left to the estimate (runs/route5.rst).
 # Slew and capacitance keep their margin for nets that routing lengthens.
-set grt(setup_margin) 0.1
+set grt(setup_margin) 0.3
 set grt(slew_margin) 30
 set grt(cap_margin) 30
 set grt(rounds) 4

@@ -79,16 +79,16 @@ $(TOP_OUT)/2_floorplan.odb: $(TOP_HASHES)/floorplan.txt
 	@grep -h "^floorplan:\|^2_floorplan:" $(TOP_LOGS)/2_floorplan.log
 
 $(TOP_OUT)/3_place.odb: $(TOP_HASHES)/place.txt
-	$(TOP_RUN) $(OPENROAD) flow/mythen_ec/top_place.tcl > $(TOP_LOGS)/3_place.log 2>&1
+	$(TOP_RUN) $(call openroad_stage,place) flow/mythen_ec/top_place.tcl > $(TOP_LOGS)/3_place.log 2>&1
 	@grep -h "^3_global_place:\|^3_place:\|^utilization\|^group" $(TOP_LOGS)/3_place.log
 
 # Take the top from the clock tree to its layout with the partition's stages
 $(TOP_OUT)/4_cts.odb: $(TOP_HASHES)/cts.txt
-	$(TOP_RUN) $(OPENROAD) flow/lib/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1
+	$(TOP_RUN) $(call openroad_stage,cts) flow/lib/cts.tcl > $(TOP_LOGS)/4_cts.log 2>&1
 	@grep -h "^4_cts" $(TOP_LOGS)/4_cts.log
 
 $(TOP_OUT)/5_1_grt.odb: $(TOP_HASHES)/grt.txt
-	$(TOP_RUN) $(OPENROAD) flow/lib/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
+	$(TOP_RUN) $(call openroad_stage,grt) flow/lib/grt.tcl > $(TOP_LOGS)/5_1_grt.log 2>&1
 	@grep -h "^5_1_grt\|^\[INFO GRT-0096\]" $(TOP_LOGS)/5_1_grt.log
 
 $(TOP_OUT)/5_route.odb: $(TOP_HASHES)/route.txt

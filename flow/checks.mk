@@ -7,11 +7,29 @@ FLAT_LEG_OUT ?= build/signoff/mythen_leg
 FLAT_TOP_OUT ?= build/signoff/mythen_ec
 FLAT_JOBS ?= 2
 
-.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad
+.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad rebudget
 
 # Time both levels flat from the sign-off runs' netlists and extracted parasitics
 flat-timing:
 	python3 scripts/flat_timing.py --leg-out $(FLAT_LEG_OUT) --top-out $(FLAT_TOP_OUT) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
+
+# Split each partition port's slack between the levels, from flat timing of the sign-off runs
+# Each bus's worst context sets the top's share. The budgets were moved once, from build E2
+# (runs/rebudget.rst); on a later build this shows the split without moving them again.
+REBUDGET_OUT ?= build/rebudget
+LEG_TIMING := $(FLAT_LEG_OUT)/timing
+rebudget:
+	python3 scripts/flat_timing.py --leg-out $(FLAT_LEG_OUT) --top-out $(FLAT_TOP_OUT) --modes func,shift --corners slow,fast --jobs $(FLAT_JOBS) --out $(REBUDGET_OUT)/flat
+	for mode in func shift; do \
+	  for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    PORT_MODE=$$mode PORT_CORNER=$${corner%%:*} PORT_NETLIST=$(FLAT_LEG_OUT)/layout/final.v \
+	      PORT_SPEF=$(FLAT_LEG_OUT)/parasitics/$${corner#*:}.spef PORT_SDC=$(LEG_TIMING)/$$mode/$${corner#*:}/effective.sdc \
+	      PORT_LIBRARY=$(REBUDGET_OUT)/flat/lib PORT_OUT=$(REBUDGET_OUT)/partition_$${mode}_$${corner%%:*}.csv \
+	      sta -no_init -no_splash -exit -threads 1 scripts/port_slack.tcl || exit 1; \
+	  done; \
+	  python3 scripts/rebudget.py --mode $$mode --sdc $(LEG_TIMING)/$$mode/slow_1p08V_125C/effective.sdc \
+	    --flat $(REBUDGET_OUT)/flat --partition $(REBUDGET_OUT) --out $(REBUDGET_OUT)/budgets_$$mode.csv || exit 1; \
+	done
 
 # Time the placed databases, with estimated parasitics and ideal clocks
 flat-timing-placed:

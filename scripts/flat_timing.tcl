@@ -276,7 +276,21 @@ foreach context $contexts {
   puts "flat_timing: $context inside setup [lindex $setup 0], hold [lindex $hold 0]"
 }
 close $handle
-puts "flat_timing: wrote $out/groups.csv and $out/summary.csv"
+
+# Report each partition port's worst slack in each context, for the port budgets
+set handle [open $out/ports.csv w]
+puts $handle "mode,corner,context,port,direction,setup_ns,hold_ns"
+foreach context $contexts {
+  foreach pin [get_pins $context/*] {
+    set port [string range [get_full_name $pin] [string length $context/] end]
+    set setup [lindex [worst max -through $pin] 0]
+    set hold [lindex [worst min -through $pin] 0]
+    puts $handle [join [list $mode $corner $context $port [get_property $pin direction] $setup $hold] ,]
+  }
+  puts "flat_timing: $context port slacks written"
+}
+close $handle
+puts "flat_timing: wrote $out/groups.csv, $out/ports.csv and $out/summary.csv"
 
 if {[llength $failures]} {
   puts "flat_timing: FAIL, [llength $failures] problems"

@@ -21,10 +21,40 @@ set_timing_derate -late 1.05 -net_delay
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-# Every port, 40% of the shift period
-set inputs [all_inputs -no_clocks]
-set outputs [all_outputs]
-set_input_delay {*}$outside -max 16.0 $inputs
-set_input_delay {*}$outside -min 0.0 $inputs
-set_output_delay {*}$outside -max 16.0 $outputs
-set_output_delay {*}$outside -min 0.0 $outputs
+# Partition data ports
+# Each bus has its own budget from the one rebudget on flat timing, as in functional
+# mode (runs/rebudget.rst).
+set data_inputs [get_ports {win_filter[*] win_update[*] seq_slot seq_start seq_phase[*] upd_enable upd_sign[*] upd_step[*] coef_req coef_write coef_addr[*] coef_wdata[*]}]
+set_input_delay {*}$outside -max 20.31 [get_ports {win_filter[*]}]
+set_input_delay {*}$outside -max 20.77 [get_ports {win_update[*]}]
+set_input_delay {*}$outside -max 20.22 [get_ports seq_slot]
+set_input_delay {*}$outside -max 20.55 [get_ports seq_start]
+set_input_delay {*}$outside -max 20.51 [get_ports {seq_phase[*]}]
+set_input_delay {*}$outside -max 20.27 [get_ports upd_enable]
+set_input_delay {*}$outside -max 20.16 [get_ports {upd_sign[*]}]
+set_input_delay {*}$outside -max 19.96 [get_ports {upd_step[*]}]
+set_input_delay {*}$outside -max 20.07 [get_ports coef_req]
+set_input_delay {*}$outside -max 20.32 [get_ports coef_write]
+set_input_delay {*}$outside -max 20.66 [get_ports {coef_addr[*]}]
+set_input_delay {*}$outside -max 20.87 [get_ports {coef_wdata[*]}]
+set_input_delay {*}$outside -min 0.0 $data_inputs
+set_output_delay {*}$outside -max 21.31 [get_ports coef_ack]
+set_output_delay {*}$outside -max 21.02 [get_ports {coef_rdata[*]}]
+set_output_delay {*}$outside -max 20.27 [get_ports {echo_est[*]}]
+set_output_delay {*}$outside -max 21.55 [get_ports echo_valid]
+set_output_delay {*}$outside -min 0.0 [get_ports {coef_ack coef_rdata[*] echo_valid}]
+set_output_delay {*}$outside -min -0.03 [get_ports {echo_est[*]}]
+
+# Scan ports
+# The lockup latch at each partition boundary gives the top half a shift cycle of the
+# chain's path. scan_en and test_mode are held by case analysis and keep the first budget.
+set_input_delay {*}$outside -max 16.0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max 29.64 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
+set_output_delay {*}$outside -max 29.73 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+
+# Core reset
+# Timed as a port in this mode, with the first budget
+set_input_delay {*}$outside -max 16.0 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]

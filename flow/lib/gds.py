@@ -82,5 +82,8 @@ for cell in result.each_cell():
         errors += 1
 if errors:
     sys.exit(f"gds: {errors} errors, no layout written")
-result.write(os.path.join(output, "6_final.gds"))
+# Write no time stamps, so that two builds of one commit give the same file
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+result.write(os.path.join(output, "6_final.gds"), options)
 print(f"gds: wrote {output}/6_final.gds with {result.cells()} cells")

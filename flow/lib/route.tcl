@@ -41,11 +41,12 @@ detailed_route -output_drc $output/reports/5_route_drc.rpt -droute_end_iter $dro
 # repair runs on the detailed routes. A round repairs the checker's violations if there
 # are any, and otherwise puts diodes at the gates near the limit, which the checker's
 # repair leaves alone. Each round's routing can move other nets, so the rounds go on
-# until neither finds a gate.
+# until neither finds a gate. The top's route in build F needed all of five rounds, the
+# last of them on the checker's violations, so eight are allowed.
 if {[info exists route(antenna_margin)]} {
   source flow/lib/antenna.tcl
 }
-for {set round 1} {$round <= 5} {incr round} {
+for {set round 1} {$round <= 8} {incr round} {
   if {[check_antennas] > 0} {
     puts "5_route: antenna round $round repairs the checker's violations"
     remove_fillers

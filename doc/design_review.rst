@@ -5,14 +5,16 @@ Two reviews of the plan worked concrete cases through it and reported each
 fault with its failing case. The plan was changed where a case held. Faults
 that the flow itself showed later are kept in a third table. Each row gives
 the fix, or the reason for none, and the testbench run or flow check that
-covers it.
+tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
-argument. ``signoff run signoff/mythen_ec.toml --only bench`` runs all eleven
-runs of ``designs/mythen_ec.json`` (``min_resets`` with two seeds), and all of
-them pass at 12 lanes. ``make bench-lanes16`` runs the same eleven at 16
-lanes, and all of them pass there too. Where the covering step is a later stage of
-the flow, the table says that it has not run yet.
+argument. ``designs/mythen_ec.json`` lists eleven runs (``min_resets`` with
+two seeds). In build E2, a ``make signoff`` at commit b2115b9
+(runs/route4.rst), the sign-off run of each level passed its ``bench`` check,
+which runs all eleven on the RTL at 12 lanes, and its ``gatesim`` check, which
+runs the bench on the synthesized and the routed netlists. No RTL or bench
+file has changed since that commit. ``make bench-lanes16`` runs the same
+eleven at 16 lanes within ``make ci``, which passed at commit e8df50e.
 
 Review of the plan
 ------------------
@@ -78,22 +80,28 @@ Review of the plan
      - Window pins spread along the north edge in lane order above the half
        column that uses them, with the port registers in a north band, now
        143 um deep
-     - ``scripts/check_floorplan.py`` passes on the placed partition (pins on
-       the north edge, window pin order). Flat timing of the window bus in
-       all four contexts: see runs/flat_timing.rst, section "Routed, first
-       passes".
+     - ``scripts/check_floorplan.py`` checks the pin side and the window pin
+       order on the placed and the routed partition, and passed in build E2.
+       Flat timing of build E2 passed in all four contexts
+       (runs/route4.rst), and runs/rebudget.rst gives the top's share of
+       each window bus in its worst context.
    * - DR-8 The logic columns are too dense to route once the tree and the
        SRAM hold cells are added
      - medium
      - Adder tree and accumulator in the north band, each SRAM's sum above
        its own half column. Half columns held to about 55% before the clock
        tree.
-     - The place stage reports 55.6, 56.0 and 55.1% in the half columns and
-       44.2% in the band, and ``scripts/check_floorplan.py`` passes with its
-       60% limit on the columns. Routed (runs/route1.rst, pass 2): global
-       route left 44 overflowing cells, all over the SRAM pair, detailed
-       routing ended with none, and the check fails on the final database
-       with column a at 60.8% after the tree, repair and diodes.
+     - At commit e06b4a0 the place stage reported 55.6, 56.0 and 55.1% in
+       the half columns and 44.2% in the band (runs/place12.rst).
+       ``make signoff`` runs ``scripts/check_floorplan.py`` on the placed
+       partition, where it holds both logic columns (between S0 and S1, and
+       east of S2) to 60%, and on the routed partition, where it skips that
+       limit with a note once it finds a clock-tree buffer (an instance
+       named ``clkbuf_*``). Both passed in build E2. No check holds the
+       routed columns to a limit, and no record gives their density. In
+       build E2 global route left 69 overflowing cells over the SRAM pair,
+       and the partition routed with no violation and passed its sign-off
+       DRC (runs/route4.rst).
 
 Second review of the plan
 -------------------------
@@ -129,8 +137,11 @@ Second review of the plan
        at the converter registers, so the insertion delay is outside it. The
        registers sit on one short branch at the west end, and chip integration
        aligns the converter back end's clock to them.
-     - Sign-off clocks check (port skew) and flat timing. Neither has run yet,
-       since no clock tree is built.
+     - The top's sign-off run of build E2 passed its ``clocks`` check, which
+       holds the registers at the ports near their mean clock arrival, and
+       flat timing of build E2 passed in every mode and corner
+       (runs/route4.rst). No record gives the converter registers' own
+       insertion delay or spread as a figure.
    * - R2-4 A partition that leaves reset one cycle after the top disagrees
        with it on the slot parity
      - high
@@ -173,14 +184,17 @@ Faults found in the flow
      - Cells on a net of one SRAM are held level with its pin through global
        placement, and the adder tree's registers above their half columns.
        Each SRAM faces a half column of about 180 um.
-     - The global-route probe (``make congestion``) reports an overflow of
-       78. Routed (runs/route1.rst): 59 overflowing cells at global route in
-       the first pass and 44 in the second, all over S1 and S2, caused by the
-       supply stacks to the SRAMs' Metal4 bars; detailed routing converged to
-       no violation in both passes.
+     - The global-route probe (``make congestion``) reported an overflow of
+       78 at commit e06b4a0 (runs/place12.rst). The overflow that is left
+       lies over S1 and S2, where the supply stacks to the SRAMs' Metal4 bars
+       take the router's Metal5 capacity (runs/route1.rst). In build E2
+       global route left 69 overflowing cells, and detailed routing
+       converged to no violation (runs/route4.rst).
    * - F-2 Buffers added by placement and repair had unconnected supply pins
      - high
      - ``global_connect`` at the end of the place stage of both levels
      - ``scripts/check_placed.tcl`` holds every supply pin to a supply net on
-       the placed partition in CI, which now has none open. The top's placed
-       database predates the fix, and the top has not been placed again.
+       the placed partition in CI. Both levels have been placed again since
+       the fix, and in build E2 the sign-off ``grid`` check, which holds every
+       supply pin to a supply net, passed at both levels
+       (runs/route4.rst).

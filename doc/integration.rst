@@ -64,6 +64,146 @@ line. The four pins therefore stand symmetric about the middle of the block,
 254 um from it for ``u_leg1`` and ``u_leg2`` and 1050 um for ``u_leg0`` and
 ``u_leg3``.
 
+Partition port budgets
+----------------------
+
+Every data and scan port of ``mythen_leg`` has an input or output delay that
+counts from the mean clock arrival at the partition's port registers. The
+first budget gave the top 4.36 ns on each of these ports in ``func`` and
+16.0 ns in ``shift``, with a ``-min`` of 0. The budgets were then moved once,
+from flat timing of build E2 in all four contexts. For each bus the top's
+share is taken from its worst context and the partition's limit from its own
+sign-off run, and the slack between the two is split evenly.
+runs/rebudget.rst gives each bus's budget before and after, and the context
+that moved it.
+
+The table gives the final budgets in ns. They stand in
+``constraints/mythen_leg/func.sdc`` and ``shift.sdc``. Every bus whose budget
+moved has its own ``[[timing.port]]`` entry in ``signoff/mythen_leg.toml`` in
+both modes, so the partition's sign-off run holds the constraints to them.
+Apart from ``core_rst_n``, the ``-min`` budgets are the same in ``shift`` as
+in ``func``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 18 18 22
+
+   * - Bus
+     - Direction
+     - ``func`` -max
+     - ``func`` -min
+     - ``shift`` -max
+   * - ``win_filter``
+     - input
+     - 3.95
+     - 0.00
+     - 20.31
+   * - ``win_update``
+     - input
+     - 4.41
+     - 0.00
+     - 20.77
+   * - ``seq_slot``
+     - input
+     - 3.86
+     - 0.00
+     - 20.22
+   * - ``seq_start``
+     - input
+     - 4.18
+     - 0.00
+     - 20.55
+   * - ``seq_phase``
+     - input
+     - 4.15
+     - 0.00
+     - 20.51
+   * - ``upd_enable``
+     - input
+     - 3.91
+     - 0.00
+     - 20.27
+   * - ``upd_sign``
+     - input
+     - 3.80
+     - 0.00
+     - 20.16
+   * - ``upd_step``
+     - input
+     - 3.60
+     - 0.00
+     - 19.96
+   * - ``coef_req``
+     - input
+     - 3.70
+     - 0.00
+     - 20.07
+   * - ``coef_write``
+     - input
+     - 3.96
+     - 0.00
+     - 20.32
+   * - ``coef_addr``
+     - input
+     - 4.30
+     - 0.00
+     - 20.66
+   * - ``coef_wdata``
+     - input
+     - 4.50
+     - 0.00
+     - 20.87
+   * - ``coef_ack``
+     - output
+     - 4.95
+     - 0.00
+     - 21.31
+   * - ``coef_rdata``
+     - output
+     - 4.65
+     - 0.00
+     - 21.02
+   * - ``echo_est``
+     - output
+     - 3.90
+     - -0.03
+     - 20.27
+   * - ``echo_valid``
+     - output
+     - 5.19
+     - 0.00
+     - 21.55
+   * - ``scan_in``
+     - input
+     - 5.09
+     - 0.00
+     - 29.64
+   * - ``scan_out``
+     - output
+     - 5.68
+     - 0.00
+     - 29.73
+   * - ``scan_en``, ``test_mode``
+     - input
+     - 4.36
+     - 0.00
+     - 16.0
+   * - ``core_rst_n``
+     - input
+     - 2.91 (bound)
+     - none
+     - 16.0
+
+The negative ``-min`` on ``echo_est`` means that the estimate must stay stable
+for 0.03 ns after the partition's clock edge, which the top needs at
+``u_leg3``. In ``shift`` the top's share of a chain path includes half a shift
+cycle through the lockup latch at the partition boundary, which is why
+``scan_in`` and ``scan_out`` carry the largest budgets. ``scan_en`` and
+``test_mode`` are held by case analysis and keep the first budget. In
+``func``, ``core_rst_n`` enters the partition's reset synchronizer, so it is
+bounded by ``set_max_delay`` and has no hold check. In ``shift`` it is timed
+as a port with the first budget.
+
 Clocks and resets
 -----------------
 
@@ -106,16 +246,16 @@ Converter back end clock
 The converter delays count from the mean arrival of ``core_clk`` at the
 converter interface registers of ``mythen_ec``. That arrival is the clock's
 arrival at the ``core_clk`` pin plus the top's insertion delay to those
-registers, which ``runs/`` records once the clock tree is built. Clock the
-converter back end's registers that drive and capture this interface from the
-same chip clock, balanced so that their arrival lies within 0.145 ns (2% of
-the period) of that mean arrival. A larger offset between the two must come out
-of the back end's own share of the cycle, since the share inside ``mythen_ec``
-is already fixed.
+registers, which no run record gives as a figure. Clock the converter back
+end's registers that drive and capture this interface from the same chip
+clock, balanced so that their arrival lies within 0.145 ns (2% of the period)
+of that mean arrival. A larger offset between the two must come out of the
+back end's own share of the cycle, since the share inside ``mythen_ec`` is
+already fixed.
 
-In chip timing with the Liberty view of ``mythen_ec``, the arcs from
-``core_clk`` include the insertion delay, so the offset shows as ordinary
-slack on the converter paths.
+In chip timing with the Liberty view of ``mythen_ec`` (``make top-views``),
+the arcs from ``core_clk`` include the insertion delay, so the offset shows as
+ordinary slack on the converter paths.
 
 Power
 -----
@@ -153,67 +293,80 @@ pass through every partition. Chain 8 holds the ``reg_clk`` flip-flops.
 Each lockup latch sits in the top in front of a partition's scan input. It is
 transparent while ``core_clk`` is low, so that a skew between the top's tree
 and a partition's tree cannot make a bit skip a stage. The partition's eight
-chains are stitched after global placement, 219 or 220 flip-flops each. The
-top's chains, the lockup latches and chain 8 are not stitched yet.
+chains are stitched after its global placement, 219 or 220 flip-flops each.
+The top's chains are stitched after the top's global placement, with 283 to
+285 of the top's flip-flops on each of chains 0 to 7 and the 87 ``reg_clk``
+flip-flops on chain 8. The 32 lockup latches are placed in the first row of
+the strip above the partitions' ``scan_in`` pins (runs/top_scan.rst). The
+shift simulation of the routed top passes every chain through the latches and
+the partitions (runs/scan_sim.rst), and it passed again in build E2
+(runs/route4.rst).
 
 Hand-off views
 --------------
 
 The constraints are source files in the repository. Every other view is
 generated by the flow from a clean checkout, and none of them is committed.
-The flow now reaches placement at both levels. For the top's own placement it
-writes the partition's abstract and its slow, typical and fast timing views
-from the placed partition, so figures that rest on them are estimates. The
-hand-off views below come from the routed database of each level, which does
-not exist yet.
+Both levels were built to GDS and signed off in build E2, a ``make signoff``
+at commit b2115b9 (runs/route4.rst). The sign-off run of each level ended in
+SIGNOFF PASS, flat timing of both levels in all four contexts passed in every
+mode and corner, and the scan and reset simulations of both levels passed.
+runs/route4.rst holds the flat timing results, and the README gives the
+sign-off figures with their build.
+
+Build E2 was constrained with the first partition budgets. With the final
+budgets above, the partition's timing checks alone were run again on the
+layout of build E2 and passed (runs/rebudget.rst). A whole ``make signoff``
+with the final budgets is not yet recorded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 40 24
+   :widths: 14 22 34 30
 
    * - View
      - Level
      - Content
-     - Status
+     - Source
    * - SDC
      - ``mythen_ec``, ``mythen_leg``
      - Constraints for ``func`` and ``shift``
-     - Committed source
+     - Committed source (``constraints/``)
    * - GDS
      - ``mythen_ec``
      - Assembled layout with the four partitions and their SRAMs
-     - Built by ``make top-gds`` (first passes, runs/route1.rst); not
-       signed off
+     - ``make top-gds``, ``build/mythen_ec/6_final.gds``
    * - GDS
      - ``mythen_leg``
      - Partition layout
-     - Built by ``make BLOCK=mythen_leg gds``; DRC and LVS clean in its
-       sign-off run, not signed off
+     - ``make BLOCK=mythen_leg gds``, ``build/mythen_leg/6_final.gds``
    * - LEF
      - ``mythen_ec``, ``mythen_leg``
      - Abstract with pins, supply pins and obstructions
-     - Partition abstract from the routed partition (``make views``); the
-       Metal4 obstruction leaves each pin's track open above the pin. The
-       top's own abstract is not written yet
+     - ``make top-views`` and ``make views``, from the routed database, in
+       ``build/BLOCK/views``. The partition's Metal4 obstruction leaves each
+       pin's track open above the pin.
    * - Liberty
      - ``mythen_ec``, ``mythen_leg``
      - Slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast (1.32 V,
        -40 C)
-     - Partition views from the routed, extracted partition, one corner a
-       session; the top's own views are not written yet
+     - ``make top-views`` and ``make views``, from the routed and extracted
+       database, one corner a session, in ``build/BLOCK/views``
    * - Netlist
      - ``mythen_ec``, ``mythen_leg``
      - Routed Verilog with scan chains and clock tree, without fill cells
      - ``build/BLOCK/6_final.v`` of each level
    * - SPEF
      - ``mythen_ec``, ``mythen_leg``
-     - Slow with maximum RC, typical, fast with minimum RC
-     - The flow writes one nominal SPEF a level (``6_final.spef``); the
-       corner SPEFs are those of each level's sign-off run
-       (``parasitics/CORNER.spef``)
+     - Extracted parasitics, with the capacitance scaled by 1.12 at the slow
+       corner and 0.88 at the fast corner
+     - The final stage of each level writes ``6_final.spef`` unscaled and
+       ``6_final_slow.spef`` and ``6_final_fast.spef`` scaled as sign-off
+       scales them (runs/route2.rst). Each sign-off run writes its own
+       corner files (``parasitics/CORNER.spef``), which flat timing reads.
 
-Each Liberty view is written in a session with one corner loaded, from
-constraints without a driving cell on the clock port, so its arcs include no
-clock driver. Add your own clock driver in chip timing. For a flat analysis of
-the block, read the top's netlist with one partition netlist, and annotate the
-partition's SPEF on each of the four instances.
+``make signoff`` builds every view in this table but the SDC. Each Liberty
+view is written in a session with one corner loaded, from constraints without
+a driving cell on the clock port, so its arcs include no clock driver. Add
+your own clock driver in chip timing. For a flat analysis of the block, read
+the top's netlist with one partition netlist, and annotate the partition's
+SPEF on each of the four instances.

@@ -312,9 +312,11 @@ stand on the south edge as columns of 64.36 x 784.48 um. Signals can cross an
 SRAM only on Metal5. S0 and S2 are placed in R90 with their pins facing east,
 and S1 in R270 with its pins facing west. Each SRAM faces a half column of
 logic of about 180 um, which holds its four lanes. S0 and S1 face each other
-across one logic column, and S1 and S2 stand back to back, 2.40 um apart: at
-0.44 um the kit's rule NW.b1 (1.8 um of PWell between NWell regions) failed
-along the whole gap (runs/route1.rst).
+across one logic column, and S1 and S2 stand back to back, 2.36 um apart. The
+floorplan sets a gap of 2.40 um (``floorplan(sram_gap)``), and each SRAM's x
+is rounded to the 0.48 um grid. The gap keeps the 1.8 um of PWell that the
+kit's rule NW.b1 requires between the two SRAMs' NWell regions
+(runs/route1.rst).
 
 ::
 
@@ -357,23 +359,24 @@ routing after placement reported an overflow of 7,968, and with it 78.
      - 769.44 x 937.44 um
      - 1603 pitches of 0.48 um, 248 rows of 3.78 um
    * - SRAMs
-     - x = 0, 443.52, 508.32 um
+     - x = 0, 443.52, 510.24 um
      - S0 R90, S1 R270, S2 R90, all at y = 0
    * - SRAM keep-out, 10 um halo
-     - 177,582 um\ :sup:`2`
-     - 74.36 + 149.16 um wide, 794.48 um high, inside the core
+     - 179,108 um\ :sup:`2`
+     - 74.36 + 151.08 um wide, 794.48 um high, inside the core
    * - Placeable area
-     - 543,722 um\ :sup:`2`
+     - 542,196 um\ :sup:`2`
      - Outline less keep-outs
    * - Half columns
-     - 179.58, 179.58, 186.76 um
+     - 179.58, 179.58, 184.84 um
      - Between the halos, 794.48 um high
    * - North band
      - 109,999 um\ :sup:`2`
      - Full width, 142.96 um deep above the halos
    * - Placed cell area
-     - 289,268 um\ :sup:`2`
-     - 53.3% of the row area (estimate, before the clock tree)
+     - 292,347 um\ :sup:`2`
+     - 54.0% of the row area after placement, before the clock tree
+       (runs/route2.rst)
 
 The width is a whole number of the 0.48 um site and Metal2 and Metal4 pitch of
 the technology LEF, of the 0.42 um vertical pitch that the flow platform's
@@ -383,15 +386,22 @@ tracks under either grid. The width gives each SRAM a half column of about
 needed (``runs/sram_trial.rst``). The height is the whole number of rows that
 brings placed utilization to 53%. Each SRAM is then moved in steps of 0.48 um
 until a VDD strap of the partition's grid lies over its ``VDDARRAY`` pins, as
-described under Power.
+described under Power. The SRAM positions and the areas in the table follow
+from ``flow/mythen_leg/setup.tcl`` and ``floorplan.tcl`` with the SRAM's
+abstract.
 
 Utilization is the placed standard-cell area, without fill, over the row area
-outside the SRAMs and their halos. It fixes the outline at RTL freeze. The
-half columns are held to about 55% before the clock tree, because they also
-take the hold delay cell on each SRAM data and mask input. The band carries a
-density cap of 75% during global placement, since the placer otherwise pulls
-the multipliers up towards the window registers and the adder tree. The cap is
-removed before legalisation.
+outside the SRAMs and their halos. The rows that remain once the halos are
+cut out cover a little less than the placeable area in the table. Utilization
+fixes the outline at RTL freeze. The half columns are held to about 55%
+before the clock tree, because the tree and hold repair add cells to them
+afterwards. The band carries a density cap of 75% during global placement,
+since the placer otherwise pulls the multipliers up towards the window
+registers and the adder tree. The cap is removed before legalisation.
+
+The figures below are those of the placement at commit e06b4a0
+(runs/place12.rst), before scan stitching and with the earlier gap of 0.44 um
+between S1 and S2. No later record gives the half columns and the band.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +432,8 @@ spread in lane order above the half column that uses them, 80 pins over the
 other 133 pins stand in one group on a 0.96 um pitch above S1 and S2, from
 x = 444 to 571 um. In the partition's own coordinates the pass, update and
 coefficient-access pins lie west of ``core_clk``, which is at about
-x = 529 um, and the reset, estimate and scan pins east of it. Every partition input and output is registered in the band.
+x = 529 um, and the reset, estimate and scan pins east of it. Every
+partition input and output is registered in the band.
 
 Outline at RTL freeze
 ~~~~~~~~~~~~~~~~~~~~~
@@ -452,10 +463,10 @@ moves the partition's placed cell area by more than 2%.
 
 The partition's width holds the three turned SRAMs and three half columns of
 about 180 um. Its height is the whole number of 3.78 um rows, 248, at which
-the placed cell area fills 53% of the rows outside the SRAM keep-outs: 289,268
-um\ :sup:`2` of 543,722 before scan stitching (runs/place12.rst), and 292,073
-of 541,370 (54.0%) after it and after the SRAM pair's gap was widened to
-2.40 um, in the second pass of runs/route1.rst. The die
+the placed cell area filled 53.3% of the rows outside the SRAM keep-outs at
+commit e06b4a0, before scan stitching and with the earlier gap
+(runs/place12.rst). With the chains stitched and the gap widened, placement
+reaches 54.0% (runs/route1.rst, second pass, and runs/route2.rst). The die
 width is two margins of 16.80 um, four partitions and three channels of
 26.88 um. The die height is the partition's height, the south margin of
 15.12 um and a strip of 325.08 um, which gives the 2.5 to 1 aspect ratio and
@@ -492,7 +503,8 @@ The four partitions stand in a row on the south edge with channels of
      - First synthesis at 12 lanes (``runs/lanes.rst``)
    * - Strip utilization
      - 25.0%
-     - Placed cell area over the strip's rows (estimate)
+     - Placed cell area over the strip's rows at commit e06b4a0
+       (runs/place12.rst)
 
 The strip runs the full width. The converter registers, the echo subtraction
 and the sign stores sit at its west end, with all converter pins on the west
@@ -561,8 +573,11 @@ clock with the 5% derate. With 0.22 ns of uncertainty, 0.34 ns of setup and
 about 0.1 ns of derate on the clock paths, 7.27 - 0.22 - 5.46 - 0.34 - 0.1 =
 1.15 ns remain for the wire to the capture flop. At the table's slowest entry
 (0.6 ns clock slew, 64 fF) the figure is 0.87 ns. The SRAM clock pins are
-tapped about 0.4 ns ahead of the lane registers, which adds that much to the
-read margin (estimate).
+tapped ahead of the lane registers, which adds the lead to the read margin.
+The flow asks for 0.4 ns (``cts(sram_lead)``) and moves each SRAM clock pin
+to the tree net whose arrival lies nearest that target. The lead measured
+after the tree was 0.28 to 0.29 ns at the slow corner (runs/route1.rst, first
+pass).
 
 SRAM input hold
 ~~~~~~~~~~~~~~~
@@ -570,12 +585,19 @@ SRAM input hold
 A register that drives an SRAM input delivers its data 0.95 x 0.35 = 0.33 ns
 after its clock at the slow corner, with the early derate. With 0.05 ns hold
 uncertainty and equal clock arrival, the address then needs 0.85 + 0.05 - 0.33
-= 0.57 ns of added delay and the mask and data 0.72 ns. The early SRAM clock
-tap takes 0.4 ns off both, leaving 0.17 and 0.32 ns. At the fast corner, with
-no credit for the tap, the needs are 0.34 + 0.05 - 0.15 = 0.24 ns and 0.25 ns.
-One ``sg13g2_dlygate4sd3_1`` on each SRAM address, data and mask input covers
-both corners (0.61 and 0.28 ns). The setup side of these inputs has more than
-5 ns of margin, so the added delay costs nothing there.
+= 0.57 ns of added delay and the mask and data 0.72 ns. The SRAM clock's
+measured lead of 0.28 to 0.29 ns takes that much off both, leaving about
+0.29 and 0.44 ns. At the fast corner, with no credit for the lead, the needs
+are 0.34 + 0.05 - 0.15 = 0.24 ns and 0.25 ns. The setup side of these inputs
+has more than 5 ns of margin, so the added delay costs nothing there.
+
+The first plan put one ``sg13g2_dlygate4sd3_1`` (0.61 and 0.28 ns) on each
+SRAM address, data and mask input. The flow inserts no such cells. The
+resizer repairs hold instead (``repair_timing -hold``), after the clock tree
+in ``flow/lib/cts.tcl`` and again at global route in ``flow/lib/grt.tcl``,
+with a margin of ``cts(hold_margin)`` (0.05 ns in the partition), and adds
+delay only on paths whose hold slack falls below that margin. Both levels met
+hold in every mode and corner at sign-off in build E2 (runs/route4.rst).
 
 Converter interface
 ~~~~~~~~~~~~~~~~~~~
@@ -615,42 +637,54 @@ at about x = 92 um, and by symmetry lane 0 of the mirrored ``u_leg3``. That is
 1.50 mm from the centre, and up to 1.68 mm from a register at the far end of
 the 360 um row that holds the driver. With repeaters the longer run takes
 1.05 x 0.50 x 1.68 = 0.88 ns, and the driver's clock to Q 0.37 ns. Against
-the top's share of 4.36 ns less 0.22 ns uncertainty, about 2.9 ns remain
-(estimate). The window of a group is held for two edges at the partition, but
-it is timed as a single-cycle path so that no multicycle exception is needed.
+the first budget's share of 4.36 ns for the top, less 0.22 ns uncertainty,
+about 2.9 ns remained (estimate). Flat timing found the top's worst share of
+both window buses in ``u_leg3``, at the far east end, and the rebudget set
+their input delay to 3.95 ns (``win_filter``) and 4.41 ns (``win_update``)
+(runs/rebudget.rst). The window of a group is held for two edges at the
+partition, but it is timed as a single-cycle path so that no multicycle
+exception is needed.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
-The first budget gives the top 60% of the cycle on every partition port. The
+The first budget gave the top 60% of the cycle on every partition port. The
 partition's constraints therefore set 4.36 ns of input and output delay on
-each port, counted from the mean clock arrival at its port registers, and keep
-2.91 ns inside. Less 0.22 ns uncertainty and 0.34 ns setup, 2.35 ns remain
-for the short run from a pin to its register in the band. A single rebudget
-from flat timing in all four contexts then moves the budgets once. ``runs/``
-records every port's budget before and after, and the context that moved it.
+each port, counted from the mean clock arrival at its port registers, and kept
+2.91 ns inside. Less 0.22 ns uncertainty and 0.34 ns setup, 2.35 ns remained
+for the short run from a pin to its register in the band.
+
+The budgets were then moved once, by a rebudget from flat timing of build E2
+in all four contexts, and are not moved again. runs/rebudget.rst records every
+port's budget before and after, and the context that moved it. The
+Integration notes give the final budgets in a table under Partition port
+budgets, and the partition's constraints and sign-off configuration carry
+them.
 
 Placed timing
 ~~~~~~~~~~~~~
 
 After placement both levels are timed at the slow corner with estimated
-parasitics and ideal clocks. The top sees the partitions through the timing
-views written from the placed partition. The target at this stage is a worst
-setup slack of -0.36 ns or better.
+parasitics and ideal clocks. The target at this stage is a worst setup slack
+of -0.36 ns or better. The table gives the estimates of the placement at
+commit e06b4a0 (runs/place12.rst), where the top saw the partitions through
+timing views written from the placed partition.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30
 
    * - Level
-     - Worst setup slack
+     - Worst setup slack, commit e06b4a0 (estimate)
    * - ``mythen_leg``
      - +0.542 ns
    * - ``mythen_ec``
      - -0.102 ns
 
-Both figures are estimates. The clock tree, hold repair, routing and flat
-timing have not run yet.
+Both levels have since been taken through the clock tree, hold repair,
+routing and flat timing. Build E2 (runs/route4.rst) gave SIGNOFF PASS at
+both levels, and its flat timing passed in every mode and corner. The README
+gives the sign-off figures with their build.
 
 Clocking
 --------
@@ -669,8 +703,9 @@ top's clock entry at x = 1596.00 um, 254 um from it for the middle pair and
 
 In the partition the tree starts at its ``core_clk`` pin, feeds the band and
 then one branch down each half column. The SRAM clock pins are taken from a
-higher level of the tree than the lane registers, about 0.4 ns earlier at the
-slow corner.
+higher level of the tree than the lane registers. The flow aims at a lead of
+0.4 ns at the slow corner, and the tree gave 0.28 to 0.29 ns, as under SRAM
+read.
 
 Clock gates use ``sg13g2_slgcp_1`` behind ``mythen_clock_gate`` and are held
 open by ``test_mode``. The transmit history is the main gated group, since it

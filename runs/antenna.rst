@@ -151,7 +151,7 @@ Builds C and D: the margin on the global routes alone
 Commit a1b5f3b put the repair above into the top's route stage. Two clean
 builds were made with it (runs/route4.rst): build C by ``make signoff``,
 build D by ``make signoff-build`` alone. The strict check was run on the
-top of C and on both levels of D by hand, into folders of its own, while
+top of C and on both levels of D outside make, into folders of its own, while
 the sign-off runs went on; ``make signoff`` ran it on C's partition at its
 end. Neither build passed:
 
@@ -248,7 +248,7 @@ Kit deck against strict deck
 (``tests/cases/antenna_gate.py``). The first drives 60 um of Metal1 and 400 um
 of Metal2 with no diode. The second drives 200 um of Metal1, which reaches a
 diode only through Metal2. A third layout gives the first gate a diode on its
-Metal1 and must pass. The kit's deck was run on the same files by hand.
+Metal1 and must pass. The kit's deck was run on the same files directly.
 
 .. list-table::
    :header-rows: 1

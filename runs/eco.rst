@@ -2,7 +2,7 @@ Timing ECO on the routed databases
 ==================================
 
 Runs: ``flow/lib/eco.tcl`` (stage ``5_2_eco``) on the partition's and the
-top's routed databases of the fourth pass in runs/route2.rst, started by hand
+top's routed databases of the fourth pass in runs/route2.rst, started directly
 as the Makefile's recipe does, ``BLOCK=... NUM_THREADS=4 openroad -threads 4``.
 The stage was not run through make. Extracted figures use the kit's rules with
 the slow and fast capacitance scaled as in the final stage.

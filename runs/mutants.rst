@@ -178,7 +178,7 @@ Survivors
 
 The five survivors below were studied in the RTL. No stimulus that the
 specification allows was found to show any of them at the ports. These are
-arguments by hand, not proofs. The tool's own proof did not finish for any of
+written arguments, not proofs. The tool's own proof did not finish for any of
 them, and no other formal check was made.
 
 ``ec_sign_store.sv``, tag bit 1 of entry 15 inverted at Q.

@@ -40,7 +40,7 @@ Results
      - 7
      - same
      - 4 differ
-   * - The dumping copies by hand, five runs (three of the full copy, two of
+   * - The dumping copies run directly, five runs (three of the full copy, two of
        the short one), same checkout
      - 7
      - same
@@ -91,13 +91,65 @@ build repeat in another folder.
 
 The stage takes 32 s at one thread and 31 s at seven on this machine, so
 running the placement at one thread would cost nothing, but it would still
-differ between checkouts. The flow is left as it is, and every ``make
-signoff`` records its own figures (``--record``).
+differ between checkouts, and these runs stopped there.
+
+At a fixed path
+---------------
+
+Tcl keeps each file name that a script opens in its absolute form, and copies
+the environment into its ``env`` array, so both the checkout's path and the
+environment shape the process's memory. Two further probes ran the placement
+stage from the same ``2_floorplan.odb`` of build E2 in two clones, at
+``/var/cache/rp1`` and at a path 43 characters longer, on one thread:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - Result
+   * - ``env -i`` with a fixed set of variables, twice in each clone
+     - each clone repeats itself, the two clones differ
+   * - The same, with the clone bound at ``/run/mythen-place`` in a private
+       mount namespace (``unshare -m``) and the stage run from there
+     - ``3_place.odb`` byte for byte the same in both clones
+
+``flow/fixed_path.sh`` now runs every OpenROAD stage so, bound at
+``/run/mythen-flow`` with only ``PATH``, the kit and flow roots and the
+stage's own variables set. The stages that repair timing (placement, clock
+tree and global route) run on one thread, the others on ``NUM_THREADS``.
+
+Builds F and G
+~~~~~~~~~~~~~~
+
+Two clean builds of commit 7d65bc6 ran side by side, build F (``make
+signoff`` in ``/var/cache/mythen-f``) and build G (``make signoff-build`` in
+``/var/cache/mythen-build-g-longer-path``), each on seven threads. Every
+stage database of both levels came out byte for byte the same:
+``1_synth.v``, ``2_floorplan.odb`` to ``6_final.odb``, the netlists, the DEF
+and the partition's LEF and Liberty views. For example::
+
+    a0a9293503c5a64cd6bda486301f344f  mythen_leg/5_route.odb
+    ead4264e518e3c6b99f1cffcfe190a05  mythen_ec/5_route.odb
+
+The SPEF files differed only in their ``*DATE`` line, and the GDS files only
+in the time stamps of their library and structure records (190 records of
+the top's 6,212,770). Commit aa1efc6 writes the GDS without time stamps.
+
+Each build took 38 minutes, as build E2 did on seven threads throughout.
+The partition's global route took 3 minutes on one thread, against 71 s in
+E2.
+
+Two clean builds of one commit in different folders thus gave the same
+layout, so a build that differs from the record points to a changed input
+rather than to the tool.
 
 Not checked
 -----------
 
-* The other stages were not probed this way. A rerun of the top's global
-  route from the same database did repeat once (runs/route3.rst).
+* Only builds on this machine, with the same tools and ``PATH``, were
+  compared. Another OpenROAD build, another kit release or another
+  ``PATH`` can change the result.
+* Where ``unshare -m`` is refused, ``flow/fixed_path.sh`` says so and runs
+  the stage in place, and the result can then follow the checkout's path.
 * Where inside ``repair_design`` the order enters was not traced in the
   tool's source.

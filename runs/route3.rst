@@ -66,7 +66,7 @@ with ``setup_slack_ns 0.64393, recorded as 0.26556 (within 0.145)``. Every
 other check passed. Since every fresh build moves the figures, ``make
 signoff`` now passes ``--record`` to both runs (``SIGNOFF_RECORD``), and
 ``runs/signoff.csv`` is committed from the run. The partition's run, repeated
-by hand with ``--record``, gave SIGNOFF PASS with 28 checks.
+directly with ``--record``, gave SIGNOFF PASS with 28 checks.
 
 The top's global-route stage ended at -1.996 ns on one path::
 

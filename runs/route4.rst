@@ -4,7 +4,7 @@ Clean rebuilds with antenna margins
 Four builds were started from an empty build folder in fresh clones, on
 seven threads (``NUM_THREADS`` 7, ``signoff run -j 4``). Flow figures are
 from the stage logs, sign-off figures from the sign-off runs' reports, and
-the strict antenna figures from ``make antenna-strict`` run by hand on
+the strict antenna figures from ``make antenna-strict`` run separately on
 copies of the layouts (runs/antenna.rst).
 
 * Build C: ``make signoff`` at commit a1b5f3b, which adds antenna repair
@@ -99,7 +99,7 @@ fast), and so did the IR sum::
 The scan and reset simulations, the top's views and the floorplan checks
 passed. The strict antenna check failed the partition at the end of
 ``make signoff`` (an SRAM address pin at 211.2 and ``seq_phase[2]`` at
-205.0), and a run by hand on a copy of the top's GDS failed three sites
+205.0), and a run outside make on a copy of the top's GDS failed three sites
 (runs/antenna.rst). ``make signoff`` ended::
 
     antenna_strict: FAIL mythen_leg: 18 markers on 4 gates, report .../build/antenna/mythen_leg/antenna_strict.lyrdb
@@ -168,7 +168,7 @@ In ``make signoff`` the IR sum passed::
     ir_sum: PASS VDD: 0.046 + 1.150 = 1.196 % (at most 3.0 %)
     ir_sum: PASS VSS: 0.058 + 0.262 = 0.320 % (at most 3.0 %)
 
-The strict antenna check passed both levels' GDS in runs by hand
+The strict antenna check passed both levels' GDS in separate runs
 (runs/antenna.rst). The scan and reset simulations of both levels, the
 top's views, the floorplan checks and the strict antenna check of both
 levels then passed in ``make signoff``, which ended::

@@ -1,0 +1,226 @@
+Partition port rebudget
+=======================
+
+The partition's ports first had one budget each way: 4.36 ns of input and
+output delay in functional mode (60% of the cycle to the top) and 16 ns in
+shift mode, with -min 0 everywhere. These budgets were moved once, from flat
+timing of build E2 (``make signoff`` at commit b2115b9, runs/route4.rst),
+and are not moved again.
+
+Run: ``make rebudget REBUDGET_OUT=build/rebudget_make FLAT_JOBS=4`` on the
+sign-off runs of build E2, with the scripts of commit aa1efc6. It took
+2 minutes 49 seconds.
+
+Method
+------
+
+``scripts/flat_timing.tcl`` writes each partition port's worst setup slack
+(slow corner) and hold slack (fast corner) in each of the four contexts.
+``scripts/port_slack.tcl`` times the partition alone on the same netlist and
+parasitics, with the constraints that its sign-off run read
+(``timing/MODE/CORNER/effective.sdc``), which also give each port's budget
+before the move. Since both sessions time the same paths inside the
+partition, the top's share of a port in one context is the budget plus the
+partition's own slack less the flat slack, and the most the partition can
+give is the budget plus its own slack.
+
+``scripts/rebudget.py`` takes, for each bus, the top's largest share over its
+bits and the four contexts, and the partition's smallest limit over its bits,
+and sets the new -max budget halfway between them. The -min budget stays
+unless the top's hold share falls below it in some context. The script fails
+if any bus has no room between the two, which would be a flat timing miss.
+
+Functional mode
+---------------
+
+Budgets in ns, -max / -min. "Top" is the top's largest share and its
+context, "partition" the partition's smallest limit, and "top hold" the top's
+smallest hold share and its context.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Before
+     - After
+     - Top
+     - Partition
+     - Top hold
+   * - ``win_filter``
+     - input
+     - 4.36 / 0.00
+     - 3.95 / 0.00
+     - 2.743 (u_leg3)
+     - 5.156
+     - 0.212 (u_leg1)
+   * - ``win_update``
+     - input
+     - 4.36 / 0.00
+     - 4.41 / 0.00
+     - 3.083 (u_leg3)
+     - 5.728
+     - 0.206 (u_leg1)
+   * - ``seq_slot``
+     - input
+     - 4.36 / 0.00
+     - 3.86 / 0.00
+     - 2.069 (u_leg3)
+     - 5.645
+     - 0.126 (u_leg0)
+   * - ``seq_start``
+     - input
+     - 4.36 / 0.00
+     - 4.18 / 0.00
+     - 2.245 (u_leg3)
+     - 6.118
+     - 0.367 (u_leg1)
+   * - ``seq_phase``
+     - input
+     - 4.36 / 0.00
+     - 4.15 / 0.00
+     - 2.825 (u_leg3)
+     - 5.468
+     - 0.201 (u_leg0)
+   * - ``upd_enable``
+     - input
+     - 4.36 / 0.00
+     - 3.91 / 0.00
+     - 2.171 (u_leg3)
+     - 5.647
+     - 0.175 (u_leg1)
+   * - ``upd_sign``
+     - input
+     - 4.36 / 0.00
+     - 3.80 / 0.00
+     - 1.878 (u_leg2)
+     - 5.712
+     - 0.156 (u_leg0)
+   * - ``upd_step``
+     - input
+     - 4.36 / 0.00
+     - 3.60 / 0.00
+     - 1.491 (u_leg0)
+     - 5.701
+     - 0.173 (u_leg2)
+   * - ``coef_req``
+     - input
+     - 4.36 / 0.00
+     - 3.70 / 0.00
+     - 1.283 (u_leg0)
+     - 6.124
+     - 0.121 (u_leg1)
+   * - ``coef_write``
+     - input
+     - 4.36 / 0.00
+     - 3.96 / 0.00
+     - 2.218 (u_leg3)
+     - 5.698
+     - 0.473 (u_leg1)
+   * - ``coef_addr``
+     - input
+     - 4.36 / 0.00
+     - 4.30 / 0.00
+     - 2.884 (u_leg3)
+     - 5.708
+     - 0.291 (u_leg1)
+   * - ``coef_wdata``
+     - input
+     - 4.36 / 0.00
+     - 4.50 / 0.00
+     - 3.379 (u_leg3)
+     - 5.624
+     - 0.255 (u_leg1)
+   * - ``coef_ack``
+     - output
+     - 4.36 / 0.00
+     - 4.95 / 0.00
+     - 3.871 (u_leg3)
+     - 6.027
+     - 0.358 (u_leg1)
+   * - ``coef_rdata``
+     - output
+     - 4.36 / 0.00
+     - 4.65 / 0.00
+     - 3.744 (u_leg3)
+     - 5.560
+     - 0.231 (u_leg1)
+   * - ``echo_est``
+     - output
+     - 4.36 / 0.00
+     - 3.90 / -0.03
+     - 1.556 (u_leg2)
+     - 6.244
+     - -0.028 (u_leg3)
+   * - ``echo_valid``
+     - output
+     - 4.36 / 0.00
+     - 5.19 / 0.00
+     - 3.853 (u_leg2)
+     - 6.520
+     - 0.109 (u_leg2)
+   * - ``scan_in``
+     - input
+     - 4.36 / 0.00
+     - 5.09 / 0.00
+     - 4.454 (u_leg3)
+     - 5.734
+     - 3.679 (u_leg0)
+   * - ``scan_out``
+     - output
+     - 4.36 / 0.00
+     - 5.68 / 0.00
+     - 5.523 (u_leg3)
+     - 5.845
+     - 0.003 (u_leg2)
+
+The far end ``u_leg3`` sets the top's share of most buses, as the plan
+expected for the window bus. Two first budgets were too small for the top.
+The scan ports' paths in the top run through a lockup latch, so the top takes
+4.45 ns before ``scan_in`` and 5.52 ns after ``scan_out``, and ``echo_est``
+must be held 0.028 ns past the partition's clock at ``u_leg3``. Flat timing
+met both, because the partition's own paths were faster than their budgets,
+but the partition's sign-off run did not hold them to what the top needs.
+``scan_out`` is now the tightest bus, with 0.16 ns for each level.
+
+``scan_en`` and ``test_mode`` are held by case analysis in this mode and keep
+4.36 ns. ``core_rst_n`` keeps its bound of 2.91 ns (``set_max_delay``), and
+``core_clk`` has no budget.
+
+Shift mode
+----------
+
+The same rule moved every data bus from 16 ns to between 19.96 and 21.55 ns,
+``scan_in`` to 29.64 ns and ``scan_out`` to 29.73 ns, and ``echo_est``'s
+-min to -0.03 ns as in functional mode. The top's share of a chain path is
+20.8 to 20.9 ns, since the lockup latch adds half a shift cycle, so the first
+budget of 16 ns was too small for it. ``scan_en``, ``test_mode`` and
+``core_rst_n`` keep 16 ns. The script treats ``core_rst_n`` as bounded in
+both modes, so its shift budget was not computed.
+
+The final budgets stand in ``constraints/mythen_leg/func.sdc`` and
+``shift.sdc``, and each bus has its own ``[[timing.port]]`` entry in
+``signoff/mythen_leg.toml``, so that sign-off holds the constraints to them.
+
+Check on build E2
+-----------------
+
+With the new constraints and configuration copied into the clone of build
+E2, ``signoff run signoff/mythen_leg.toml --only timing`` passed all eight
+timing checks on the unchanged partition layout::
+
+    figures: period_ns=7.27 setup_slack_ns=0.16481 hold_slack_ns=0.045663 timed_endpoints=7983 exceptions=6 excepted_endpoints=4 max_delays_ns=2.91
+
+Setup fell from +0.313 to +0.165 ns, on ``scan_out`` as computed above.
+
+Not checked
+-----------
+
+* No build with the new budgets had finished when this record was written.
+  Build R of runs/route5.rst is the first.
+* The rule splits the slack of the worst bit of each bus. A bus whose bits
+  differ widely, such as ``scan_in``, gives some bits more than half.
+* The flat sessions give ``report_checks``-style worst paths through each
+  pin. A port path whose worst flat path and worst partition path end on
+  different registers would make the top's share wrong. The check on build
+  E2 above, and flat timing of the next build, test the result.

@@ -1,0 +1,108 @@
+Builds at a fixed path, with the final budgets
+==============================================
+
+Three clean builds ran from fresh clones on seven threads (``NUM_THREADS``
+7, ``signoff run -j 4``), with the OpenROAD stages at a fixed path and the
+repairing stages on one thread (runs/repeat.rst).
+
+* Build F: ``make signoff`` at commit 7d65bc6, which adds the fixed path,
+  stops the route stage on antenna violations and tightens the top's repairs.
+* Build G: ``make signoff-build`` at the same commit in a folder with a
+  longer path, to compare with F.
+* Build R: ``make signoff`` at commit a1bd9fa, with the partition's final
+  port budgets (runs/rebudget.rst) and up to eight antenna rounds.
+
+Flow figures are from the stage logs, sign-off figures from the sign-off
+runs' reports.
+
+The top's repairs
+-----------------
+
+In build E2 the top's worst path at sign-off (+0.123 ns) started at
+``g_leg[2].u_subtract.estimate[9]``, whose output drove 0.38 pF at 1.0 ns of
+slew, and ran through a ``nor3_2`` that drove 0.17 pF at 1.71 ns::
+
+     4  380.6974    0.9992    0.9866    3.8283 v g_leg[2].u_subtract.estimate[9]$_DFFE_PP_/Q (sg13g2_sdfrbpq_2)
+     1  171.9951    1.7089    1.6715    5.4998 ^ _13708_/Y (sg13g2_nor3_2)
+
+Both nets lay within the Liberty's limit of 2.5 ns less the 30% margin of
+``repair_design``. The global route's setup repair had stopped at its 0.1 ns
+margin (+0.104 ns), and this time the extracted layout read no better. Its
+fast-corner hold stopped at +0.075 ns against a margin of 0.1 ns, on a scan
+link between two leaves of the tree 0.2 ns apart, and sign-off read +0.022
+ns.
+
+Commit 7d65bc6 gives the top's repairs a slew limit of 1.25 ns, half the
+Liberty's, a setup margin of 0.3 ns at global route and a hold margin of
+0.15 ns. The limit is set in the flow only (``set_repair_slew_limit``), so
+the final SDC and sign-off keep the Liberty's. On build E2's floorplan the
+top's global route then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - E2
+     - With the new settings
+   * - Setup, slow corner
+     - +0.104 ns
+     - +0.358 ns
+   * - Hold, fast corner
+     - +0.075 ns
+     - +0.150 ns
+   * - Overflow
+     - 6 cells
+     - 1 cell
+   * - Cell area
+     - 292,641 um2
+     - 301,884 um2
+
+Six slew misses against the new limit remained, all on the ``scan_en``
+buffer tree (1.46 to 1.53 ns), whose buffers are fixed. They are within the
+Liberty's limit.
+
+Build F
+-------
+
+Builds F and G gave the same databases at every stage (runs/repeat.rst), in
+38 minutes each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Global route: setup / fast hold / overflow cells
+     - +0.152 / +0.051 ns / 72
+     - +0.347 / +0.151 ns / 1
+   * - Final stage: setup / fast hold (extracted)
+     - +0.534 / +0.008 ns
+     - +0.459 / +0.125 ns
+   * - Antenna rounds in the route stage
+     - 4
+     - 5, the fifth on the checker's violations
+   * - Sign-off setup, slow corner
+     - +0.534 ns
+     -
+   * - Sign-off hold, fast corner
+     - +0.008 ns
+     -
+   * - Power, typical corner, workload
+     - 21.09 mW
+     -
+   * - Cell area
+     - 316,742 um2
+     -
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     -
+
+The partition's hold fell from +0.051 ns at global route to +0.008 ns at
+sign-off, on the data inputs of SRAM 2 from ``gen_lane[8].wdata``, against
++0.046 ns in build E2. The global route's hold margin is 0.05 ns at the
+partition, and the routes to the SRAM pins took up to 0.043 ns of it.
+
+The top's route stage used all five antenna rounds, the fifth on the
+checker's own violations, and ended with none. Had one remained, the stage
+would now have stopped the build, so commit a1bd9fa allows eight rounds.

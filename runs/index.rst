@@ -224,11 +224,52 @@ run did not reach that figure.
      - 6
      - 0
      - 293,403
+   * - ``route5.rst``, top global route on build E2's floorplan with the new repair settings
+     - 7d65bc6
+     - global route
+     - +0.358
+     - 0
+     - +0.150
+     - 1
+     - -
+     - 301,884 (global route)
+   * - ``route5.rst``, build F, mythen_leg (build G the same)
+     - 7d65bc6
+     - GDS, SIGNOFF PASS
+     - +0.534 (extracted)
+     - 0
+     - +0.008
+     - 72
+     - 0
+     - 316,742
+   * - ``route5.rst``, build F, mythen_ec
+     - 7d65bc6
+     - GDS, ``make signoff``: SIGNOFF PASS; every project check passes
+     - +0.459 (extracted)
+     - 0
+     - +0.066
+     - 1
+     - 0
+     - 301,624
+   * - ``rebudget.rst``, build E2's partition with the final budgets
+     - aa1efc6
+     - sign-off timing checks only
+     - +0.165 (extracted)
+     - 0
+     - +0.046
+     - -
+     - -
+     - -
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
 ``mutants.rst`` (mutant survivors and coverage), ``antenna.rst`` (the
 strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
-``route4.rst`` builds C to E2, and ``repeat.rst`` where the builds stop
-repeating.
+``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, and
+``repeat.rst`` where the builds stopped repeating and how they were made to
+repeat. ``rebudget.rst`` moves the partition's port budgets once.
+``flat_timing.rst`` (flat timing of the placed and first routed levels),
+``top_scan.rst`` (the top's scan chains and lockup latches) and
+``scan_sim.rst`` (scan shift simulations of the routed netlists) record the
+project's own checks.

@@ -84,24 +84,60 @@ Builds F and G gave the same databases at every stage (runs/repeat.rst), in
      - 5, the fifth on the checker's violations
    * - Sign-off setup, slow corner
      - +0.534 ns
-     -
+     - +0.459 ns
    * - Sign-off hold, fast corner
-     - +0.008 ns
-     -
+     - +0.008 ns (func and shift)
+     - +0.066 ns (shift; +0.090 ns func)
+   * - Clock slew, worst
+     - 102 ps
+     - 69 ps
    * - Power, typical corner, workload
      - 21.09 mW
-     -
+     - 97.81 mW
+   * - Static IR drop on VDD
+     - 0.065%
+     - 0.921%
    * - Cell area
      - 316,742 um2
-     -
+     - 301,624 um2
+   * - DRC run time
+     - 541 s
+     - 5,446 s
    * - Verdict
      - SIGNOFF PASS, 28 checks
-     -
+     - SIGNOFF PASS, 30 checks
+
+The top's margins are those that the new repair settings promised at global
+route: setup +0.459 ns and hold +0.066 ns, against +0.123 and +0.022 ns in
+build E2, for 2.8% more cell area and 0.17 mW more power. The worst setup
+path is now a scan link in functional mode, from ``u_leg2/scan_out[3]``
+through a hold delay cell to the lockup latch in front of ``u_leg3``, which
+closes on the falling edge::
+
+     4  220.4283    0.6968    2.9352    4.2860 ^ u_leg2/scan_out[3] (mythen_leg)
+     1  111.6222    0.7140    1.4112    5.6972 ^ hold9170/X (sg13g2_dlygate4sd3_1)
+                    0.7162    0.0320    5.7292 ^ scan_lockup_u_leg3_3/D (sg13g2_dllrq_1)
 
 The partition's hold fell from +0.051 ns at global route to +0.008 ns at
 sign-off, on the data inputs of SRAM 2 from ``gen_lane[8].wdata``, against
 +0.046 ns in build E2. The global route's hold margin is 0.05 ns at the
 partition, and the routes to the SRAM pins took up to 0.043 ns of it.
+
+The project's checks in the same ``make signoff`` passed: flat timing in
+every mode and corner, the IR sum, the scan and reset simulations of both
+levels, the top's views, the floorplan checks and the strict antenna check of
+both GDS files. ``make signoff`` ended::
+
+    flat_timing: func slow: SUMMARY setup WNS 0.437 ns, TNS 0.000 ns, 0 endpoints failing, hold WNS 0.032 ns, TNS 0.000 ns, 0 endpoints failing, 0 unannotated nets
+    flat_timing: func fast: SUMMARY setup WNS 1.672 ns, TNS 0.000 ns, 0 endpoints failing, hold WNS 0.012 ns, TNS 0.000 ns, 0 endpoints failing, 0 unannotated nets
+    ir_sum: PASS VDD: 0.052 + 0.921 = 0.973 % (at most 3.0 %)
+    ir_sum: PASS VSS: 0.065 + 0.256 = 0.321 % (at most 3.0 %)
+    antenna_strict: PASS mythen_ec: no antenna markers (limit 200, no diode counted below the layer that joins it)
+    signoff: both sign-off runs and the project's checks passed
+
+It took 2 hours 57 minutes: 38 for the build, 9 for the partition's sign-off
+run and 91 for the top's, nearly all of them in its DRC check, which ran
+beside the other checks. ``runs/signoff.csv`` is committed from this build.
 
 The top's route stage used all five antenna rounds, the fifth on the
 checker's own violations, and ended with none. Had one remained, the stage

@@ -12,36 +12,44 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build E2 in runs/route4.rst,
+The picture is the routed top level of build F in runs/route5.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
-of `make top-image-final`): the strip along the north edge and the four
-partitions below it, the east pair mirrored. doc/layout_leg.png is the routed
-partition of the same build (`make BLOCK=mythen_leg image-final`).
+of `make top-image-final`). It shows the strip along the north edge and the
+four partitions below it, the east pair mirrored. doc/layout_leg.png is the
+routed partition of the same build (`make BLOCK=mythen_leg image-final`).
 
 The specification is in `doc/interface.rst` (ports, arithmetic, registers,
 resets) and `doc/plan.rst` (schedule, floorplan, clocking, margins). The
 review findings and the tests that cover them are in `doc/design_review.rst`,
-and `doc/integration.rst` is for chip integration.
+and `doc/integration.rst` is for chip integration, with the partition's final
+port budgets.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in build E2 of runs/route4.rst, a single
+Both levels give **SIGNOFF PASS** in build F of runs/route5.rst, a single
 `make signoff` started from an empty build folder in a fresh clone at commit
-b2115b9: the partition `mythen_leg` with 28 checks and the top `mythen_ec`
-with 30, DRC with the kit's extra rules included. The figures below come from
-that build unless their row names another run. The commits after b2115b9
-change only records.
+7d65bc6: the partition `mythen_leg` with 28 checks and the top `mythen_ec`
+with 30, DRC with the kit's extra rules included. Flat timing in all four
+contexts, the IR sum, the scan and reset simulations of both levels, the
+top's views, the floorplan check and the strict antenna check of both GDS
+files pass in the same run, so `make signoff` passed as a whole. The figures
+below come from build F unless their row names another run.
 
-Of the project's own checks in the same `make signoff`, flat timing in all
-four contexts, the IR sum, the scan and reset simulations of both levels,
-the top's views, the floorplan check and the strict antenna check of both
-GDS files pass, so `make signoff` passed as a whole. The strict antenna
-check needed the antenna margins of commits c4376fe and b2115b9
-(runs/antenna.rst).
+Two later commits change the build. Commit aa1efc6 moves the partition's port
+budgets once, from flat timing of build E2 (runs/rebudget.rst), and commit
+a1bd9fa lets the route stage run up to eight antenna rounds. With the final
+budgets, only the partition's timing checks have run, on build E2's layout,
+and they pass. Build R, a `make signoff` at a1bd9fa, had not finished when
+this was written. The commits after a1bd9fa change only records.
 
-**RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The outline that 53%
-placed utilization in the partition gives, derived in `doc/plan.rst` under
-"Outline at RTL freeze":
+Two clean builds of one commit in different folders give the same databases
+byte for byte (builds F and G, runs/repeat.rst), since every OpenROAD stage
+runs at a fixed path with a fixed environment and the repairing stages run
+on one thread.
+
+**RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The
+outline that 53% placed utilization in the partition gives, derived in
+`doc/plan.rst` under "Outline at RTL freeze":
 
 | Level | Width | Height | Area |
 | --- | --- | --- | --- |
@@ -53,54 +61,51 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench, `signoff run` of both levels, runs/route4.rst |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build F |
 | Strobe to cleaned sample | 32 cycles | 29 | same |
-| Cells, four partitions and top | about 88,000 | 88,790 synthesized | runs/lanes.rst, commit 520301f |
-| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | top sign-off run; survivors in runs/mutants.rst |
+| Cells, four partitions and top | about 88,000 | 88,777 synthesized (4 x 19,104 + 12,361) | both sign-off runs of build F |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | `--only` runs of runs/mutants.rst; survivors there |
 | Mutants, control | 14 of 20 | 18 of 20 | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
-| Partition setup, slow corner, extracted | slack 0 | +0.313 ns | partition sign-off run, runs/route4.rst |
-| Partition hold, fast corner, extracted | slack 0 | +0.046 ns (shift and func) | same |
-| Partition clock slew, typical corner | 150 ps | 110 ps worst | same |
+| Partition setup, slow corner, extracted | slack 0 | +0.534 ns | partition sign-off run, build F |
+| Partition hold, fast corner, extracted | slack 0 | +0.008 ns (func and shift) | same |
+| Partition clock slew, typical corner | 150 ps | 102 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 21.04 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs, runs/route4.rst |
-| Partition global-route overflow | 0 | 69 cells, over the SRAM pair | runs/route4.rst |
-| Top setup, slow corner, extracted | slack 0 | +0.123 ns | top sign-off run, runs/route4.rst |
-| Top hold, fast corner, extracted | slack 0 | +0.022 ns (func and shift) | same |
+| Partition power, typical corner, workload | - | 21.09 mW | same |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build F |
+| Partition global-route overflow | 0 | 72 cells, over the SRAM pair | same |
+| Top setup, slow corner, extracted | slack 0 | +0.459 ns | top sign-off run, build F |
+| Top hold, fast corner, extracted | slack 0 | +0.066 ns (shift; +0.090 ns func) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 97.64 mW | same |
-| Top DRC | no marker | 0 markers (116 minutes) | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, runs/antenna.rst |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.123 ns (func, slow); hold +0.022 ns (fast) | `make flat-timing`, runs/route4.rst |
-| Static IR drop, sum of both levels | 3% | 0.046% (partition) + 1.150% (top) = 1.196% on VDD, 0.320% on VSS | `make ir-sum` in `make signoff` |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff` |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff` |
+| Top power, typical corner, workload | - | 97.81 mW | same |
+| Top DRC | no marker | 0 markers (91 minutes) | same |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` in `make signoff`, build F |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.437 ns (func, slow), hold +0.012 ns (fast) | `make flat-timing` in `make signoff`, build F |
+| Static IR drop, sum of both levels | 3% | 0.052% (partition) + 0.921% (top) = 0.973% on VDD, 0.321% on VSS | `make ir-sum` in `make signoff`, build F |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build F |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build F |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
-| Channels between partitions | 30 um | 26.88 um | runs/place12.rst |
+| Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
 
 ## Open items
 
-- The top's margins in build E2 are thin: setup +0.123 ns and fast-corner
-  hold +0.022 ns, against +0.542 and +0.066 ns in build C of the commit
-  before the margin diodes. The worst setup path lies inside the top, off
-  the new diodes' nets; the share of the diodes and of the spread between
-  builds was not separated (runs/route4.rst).
-- The builds are not repeatable: OpenROAD's `repair_design` after global
-  placement gives a result that follows the process's memory layout, at one
-  thread from one checkout to another and at seven threads from run to run
-  (runs/repeat.rst). Builds C and D of one commit then differed by 0.1 ns of
-  partition setup. Each full run therefore renews `runs/signoff.csv` with
-  `--record`.
-- The partition's global route overflows in 69 cells over the SRAM pair: the
-  supply stacks to the SRAMs' Metal4 bars take the router's Metal5 capacity.
-  Detailed routing converges to no violation regardless.
-- `make signoff` stops at a level's route stage when the router leaves any
-  violation. The route stage does not stop on an antenna violation that its
-  five rounds leave; the sign-off run's antenna check and the strict check
-  judge the result.
+- Build F was constrained with the partition's first port budgets. The final
+  budgets of runs/rebudget.rst have been held only by the partition's timing
+  checks on build E2's layout (setup +0.165 ns, hold +0.046 ns). No whole
+  sign-off run with them has finished.
+- The partition's fast-corner hold is thin in build F (+0.008 ns). Its global
+  route repairs hold to a 0.05 ns margin, and the routes to the SRAM data
+  inputs took up to 0.043 ns of it (+0.046 ns in build E2, from the same
+  margin).
+- The partition's global route overflows in 72 cells over the SRAM pair,
+  where the supply stacks to the SRAMs' Metal4 bars take the router's Metal5
+  capacity. Detailed routing converges to no violation regardless.
+- `make signoff` stops at a level's route stage when the router or the
+  antenna rounds leave any violation, and no stage repairs it afterwards.
+  The top's route stage needed all five rounds of build F, and each round
+  reroutes for 8 to 15 minutes.
 - The antenna margins of the route stage (5% at cell pins, 35% at macro
   pins) rest on the sites of builds C and D, where OpenROAD's checker read
   an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
@@ -109,9 +114,11 @@ finding or a failing test.
   so an ECO does not reach the hand-off, and no sign-off run has read its
   result.
 - Mutant survivors that no run catches are listed in runs/mutants.rst, each
-  with the reason why no allowed stimulus shows it; none has been proved by a
+  with the reason why no allowed stimulus shows it. None has been proved by a
   tool. The partition bench that catches the partition's pass-phase mutant is
   an extra bench, which a release run does not count.
+- The rebudget left `core_rst_n` at 16 ns in shift mode without computing its
+  split, since the script treats it as bounded in both modes.
 
 ## Tools
 
@@ -123,6 +130,10 @@ The project needs these installed tools, and reads the kit in place:
   pytest, and Xvfb for the layout pictures.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow scripts' platform
   under `$FLOW_HOME`.
+- `unshare` from util-linux, with the right to make a mount namespace (as root),
+  so that `flow/fixed_path.sh` can run each OpenROAD stage at a fixed path.
+  Without it the stages still run, with a note, but a build can then differ
+  from one folder to another.
 
 ## Use
 
@@ -132,7 +143,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 6 minutes (366 s) on 15 cores in a fresh clone at commit e8df50e, with an empty HOME.
+on both levels. It passed in 5 minutes (281 s) on 15 cores in a fresh clone
+at commit a1bd9fa, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
@@ -141,11 +153,11 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build E2 of runs/route4.rst the build took 13 minutes for the partition and 25 for the top on seven
-threads. The partition's sign-off run took 10 minutes and the top's 1 hour 55 minutes,
-most of it in one single-threaded rule set of the kit's DRC deck (latch-up
-rules LU.c and LU.c1) on the flat assembled GDS. The whole `make signoff`
-took 3 hours 18 minutes.
+build F of runs/route5.rst the build took 38 minutes on seven threads, 13 for
+the partition and 25 for the top. The partition's sign-off run took 9
+minutes and the top's 91 minutes, most of it in one single-threaded rule set
+of the kit's DRC deck (latch-up rules LU.c and LU.c1) on the flat assembled
+GDS. The whole `make signoff` took 2 hours 57 minutes.
 
 | Command | Result |
 | --- | --- |
@@ -163,15 +175,16 @@ took 3 hours 18 minutes.
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |
+| `make rebudget` | each partition port's slack split between the levels, from flat timing of the sign-off runs (runs/rebudget.rst) |
 | `make reset-offset reset-offset-bad` | RTL bench of a partition released a cycle apart from the top, and its bad case |
 | `make trial` | trial route of one turned SRAM |
 | `make bench-lanes16` | the bench on a generated 16-lane package |
 
 A stage reruns only when the content of its inputs changes. The thread count
-is one of those inputs (`NUM_THREADS`, 7 by default), so a make with another
-count rebuilds every stage. Even on the same count a rerun of the placement
-stage can differ in a few cells (runs/repeat.rst). `build/` is written afresh by each run and is not kept in the
-repository.
+is one of those inputs (`NUM_THREADS`, 7 by default; placement, clock tree
+and global route always run on one thread), so a make with another count
+reruns the other stages. `build/` is written afresh by each run and is not
+kept in the repository.
 
 ## Layout of the repository
 

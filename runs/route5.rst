@@ -137,7 +137,10 @@ both GDS files. ``make signoff`` ended::
 
 It took 2 hours 57 minutes: 38 for the build, 9 for the partition's sign-off
 run and 91 for the top's, nearly all of them in its DRC check, which ran
-beside the other checks. ``runs/signoff.csv`` is committed from this build.
+beside the other checks. ``runs/signoff.csv`` is committed from this build,
+and so are the pictures ``doc/layout_top.png`` and ``doc/layout_leg.png``,
+drawn from its routed databases by ``make top-image-final`` and ``make
+BLOCK=mythen_leg image-final``.
 
 The top's route stage used all five antenna rounds, the fifth on the
 checker's own violations, and ended with none. Had one remained, the stage

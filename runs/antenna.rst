@@ -90,7 +90,9 @@ The ratio is within the 220 that the sign-off command's notes on this kit let
 stand, but the check fails on it, and the net is listed under the open items of the
 README. It was not fixed here. A diode beside ``_18783_`` on A0,
 or antenna repair in the top's route stage with a ratio margin, should clear
-it, and either needs the top to be routed again.
+it, and either needs the top to be routed again. The antenna repair on the
+top's global routes (commit a1b5f3b) and the margin diodes that followed
+cleared it, and the strict check has passed since build E2 (below).
 
 The clean rebuild
 -----------------

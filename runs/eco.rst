@@ -60,7 +60,7 @@ depend on the final stage for this reason. The stage saves ``5_2_eco.odb``
 before extracting the result. It takes the clock tree's rules off during
 detailed routing and restores them before saving. Only new and resized cells
 are legalised, with the others locked. Antennas get up to three diode rounds
-as in the route stage. The stage fails on any routing or antenna marker, and
+of their own. The stage fails on any routing or antenna marker, and
 when any worst slack is lower than on ``5_route``.
 
 Results

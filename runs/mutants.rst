@@ -241,8 +241,10 @@ them, and no other formal check was made.
 Not checked
 ~~~~~~~~~~~
 
-The ``test_mode`` run has not run on a netlist. ``gatesim`` replays it on the
-synthesized and final netlists in a full sign-off run, which needs the build.
+The ``test_mode`` run had not run on a netlist when this was written.
+``gatesim`` replays it on the synthesized and final netlists in a full
+sign-off run. It did so in builds E2 and F, where ``gatesim`` passed all 22
+items at each level (runs/route4.rst, runs/route5.rst).
 An ``[[extra_bench]]`` does not count at a release, so at a release the
 partition's control figure is 19 of 20, with mutant 94 surviving again.
 ``make bench-lanes16`` passes with the new run (15 of 15 bench items), and

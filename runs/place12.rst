@@ -67,4 +67,5 @@ otherwise), the partition placed at +0.491 ns WNS and 53.8% utilization with
 a global-route overflow of 98, and the top, with views written from that
 partition, at +0.278 ns WNS and 25.1% of its rows. The top's placed-design
 check still fails on ``scan_out[0]`` to ``scan_out[7]`` as unconstrained
-endpoints, whose cause was not found.
+endpoints, whose cause was not found here. runs/top_scan.rst found and
+removed it.

@@ -113,3 +113,7 @@ such reset.
 
 Not run: clock tree, routing and a shift simulation. The latches' clock pins
 stay on the ``core_clk`` port net until the clock tree is built.
+
+Later runs: commit d867194 holds the register-domain reset inactive while
+``test_mode`` is 1, and the shift simulation of the routed top then passed
+every chain, chain 8 included (runs/scan_sim.rst).

@@ -251,6 +251,24 @@ run did not reach that figure.
      - 1
      - 0
      - 301,624
+   * - ``route5.rst``, build R, mythen_leg
+     - a1bd9fa
+     - GDS, SIGNOFF PASS
+     - +0.278 (extracted)
+     - 0
+     - +0.030
+     - 59
+     - 0
+     - 317,066
+   * - ``route5.rst``, build R, mythen_ec
+     - a1bd9fa
+     - GDS, SIGNOFF PASS; ``make signoff`` fails on the floorplan check (chain 2)
+     - +0.703 (extracted)
+     - 0
+     - +0.070
+     - 1
+     - 0
+     - 301,020
    * - ``rebudget.rst``, build E2's partition with the final budgets
      - aa1efc6
      - sign-off timing checks only

@@ -213,11 +213,55 @@ timing checks on the unchanged partition layout::
 
 Setup fell from +0.313 to +0.165 ns, on ``scan_out`` as computed above.
 
+Build R
+-------
+
+Build R of runs/route5.rst is the first with the final budgets. Flat timing of
+its sign-off runs passed in every mode and corner (setup +0.479 ns, hold
++0.036 ns), and ``make rebudget REBUDGET_OUT=build/lead/rebudget`` on them,
+run beside the top's sign-off run, shows how much of each budget the two
+levels use. The budgets were not moved again. The tightest buses in
+functional mode, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Budget
+     - Top's share (context)
+     - Left to the top
+     - Left to the partition
+   * - ``scan_out``
+     - 5.68
+     - 5.319 (u_leg3)
+     - 0.361
+     - 0.278
+   * - ``scan_in``
+     - 5.09
+     - 4.501 (u_leg3)
+     - 0.589
+     - 0.624
+   * - ``win_filter``
+     - 3.95
+     - 3.276 (u_leg0)
+     - 0.674
+     - 0.951
+   * - ``coef_addr``
+     - 4.30
+     - 3.516 (u_leg3)
+     - 0.784
+     - 1.184
+
+Every other bus has more than 0.8 ns left on each side, and every shift-mode
+bus more than 8.7 ns. One hold budget is exceeded. The top needs
+``echo_est`` held 0.039 ns past the partition's clock at ``u_leg3``, 9 ps more
+than its -min budget of -0.03 ns. The partition's own hold slack on
+``echo_est`` is +0.092 ns or more, so flat timing passes, but the budget does
+not cover build R's top on this bus.
+
 Not checked
 -----------
 
-* No build with the new budgets had finished when this record was written.
-  Build R of runs/route5.rst is the first.
 * The rule splits the slack of the worst bit of each bus. A bus whose bits
   differ widely, such as ``scan_in``, gives some bits more than half.
 * The flat sessions give ``report_checks``-style worst paths through each

@@ -145,3 +145,97 @@ BLOCK=mythen_leg image-final``.
 The top's route stage used all five antenna rounds, the fifth on the
 checker's own violations, and ended with none. Had one remained, the stage
 would now have stopped the build, so commit a1bd9fa allows eight rounds.
+
+Build R
+-------
+
+Build R is the first with the final port budgets. The partition took 14
+minutes, as before, but the top took 2 hours 15 minutes, 2 hours 10 of them in
+its route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - Global route: setup / fast hold / overflow cells
+     - +0.116 / +0.050 ns / 59
+     - +0.515 / +0.151 ns / 1
+   * - Final stage: setup / fast hold (extracted)
+     - +0.292 / +0.030 ns
+     - +0.690 / +0.084 ns
+   * - Antenna rounds in the route stage
+     - 5
+     - 6, the fifth on the checker's violations
+   * - Sign-off setup, slow corner
+     - +0.278 ns
+     - +0.703 ns
+   * - Sign-off hold, fast corner
+     - +0.030 ns (func and shift)
+     - +0.070 ns (shift; +0.084 ns func)
+   * - Clock slew, worst
+     - 72 ps
+     - 67 ps
+   * - Power, typical corner, workload
+     - 21.08 mW
+     - 97.88 mW
+   * - Static IR drop on VDD
+     - 0.052%
+     - 0.764%
+   * - Cell area
+     - 317,066 um2
+     - 301,020 um2
+   * - DRC run time
+     - 528 s
+     - 4,756 s
+   * - Verdict
+     - SIGNOFF PASS, 28 checks
+     - SIGNOFF PASS, 30 checks
+
+The partition's sign-off run took 9 minutes and the top's 79. Flat timing,
+run beside the top's sign-off run into a folder of its own (``make
+flat-timing FLAT_OUT=build/lead/flat FLAT_JOBS=3``), passed in every mode and
+corner::
+
+    flat_timing: func slow: SUMMARY setup WNS 0.479 ns, TNS 0.000 ns, 0 endpoints failing, hold WNS 0.096 ns, TNS 0.000 ns, 0 endpoints failing, 0 unannotated nets
+    flat_timing: func fast: SUMMARY setup WNS 1.676 ns, TNS 0.000 ns, 0 endpoints failing, hold WNS 0.036 ns, TNS 0.000 ns, 0 endpoints failing, 0 unannotated nets
+    flat_timing: FLAT TIMING PASS
+
+The strict antenna check passed both levels' GDS in separate runs on copies
+of the layouts. In the ``make signoff`` the IR sum passed::
+
+    ir_sum: PASS VDD: 0.052 + 0.764 = 0.817 % (at most 3.0 %)
+    ir_sum: PASS VSS: 0.059 + 0.246 = 0.305 % (at most 3.0 %)
+
+The partition's worst setup path now ends on ``scan_out[0]``, the bus that
+the rebudget left with the least room, at +0.278 ns against its 5.68 ns
+budget. On build E2's layout the same budget had read +0.165 ns, and the
+flow repaired the port paths to it. Its hold of +0.030 ns is again on the
+SRAM data inputs.
+
+The top's first detailed route held 86 to 88 violations, nearly all Metal2
+shorts and spacing, from iteration 7 to iteration 11 of its 16, and reached
+none at iteration 12. Each antenna round then rerouted for 8 to 25 minutes,
+against 3 to 5 in build F. The sixth round found no checker violation and
+no gate near the limit, so the cap of five rounds would have passed as well.
+Where the stubborn violations lay was not recorded, since the router writes
+its report only at the end of the stage, and the cause was not found.
+
+The scan and reset simulations of both levels and the top's views then passed
+in the ``make signoff``, but the floorplan check of the routed top failed, and
+``make signoff`` with it, after 4 hours 26 minutes::
+
+    FAIL  chain_2: first stages not followed by their second stage ['u_reg_core.u_request_sync.stage1$_DFF_P_']; 286 flip-flops, then latch u_leg0[2] latch u_leg1[2] latch u_leg2[2] latch u_leg3[2], ends at scan_out[2]
+    FLOORPLAN FAIL mythen_ec: 1 failed ['chain_2']
+    signoff: a check failed, see above
+
+The top's chains are stitched by location after global placement, and in
+this placement the request synchronizer's second stage fell elsewhere on the
+chain. The sign-off command's crossings check passed on the same layout. The
+miss stands in signoff/pending. The fix belongs in the top's stitching
+(``flow/mythen_ec/scan.tcl``), which must keep a synchronizer's stages next
+to each other; it was not made in this pass. The strict antenna check, which
+``make signoff`` runs after the floorplan check, did not run in it, and passed
+both GDS files in the separate runs above. ``runs/signoff.csv`` and the
+layout pictures are committed from this build.

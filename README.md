@@ -12,7 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build F in runs/route5.rst,
+The picture is the routed top level of build R in runs/route5.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the
@@ -26,21 +26,19 @@ port budgets.
 
 ## Status
 
-Both levels give **SIGNOFF PASS** in build F of runs/route5.rst, a single
+Both levels give **SIGNOFF PASS** in build R of runs/route5.rst, a single
 `make signoff` started from an empty build folder in a fresh clone at commit
-7d65bc6: the partition `mythen_leg` with 28 checks and the top `mythen_ec`
-with 30, DRC with the kit's extra rules included. Flat timing in all four
-contexts, the IR sum, the scan and reset simulations of both levels, the
-top's views, the floorplan check and the strict antenna check of both GDS
-files pass in the same run, so `make signoff` passed as a whole. The figures
-below come from build F unless their row names another run.
-
-Two later commits change the build. Commit aa1efc6 moves the partition's port
-budgets once, from flat timing of build E2 (runs/rebudget.rst), and commit
-a1bd9fa lets the route stage run up to eight antenna rounds. With the final
-budgets, only the partition's timing checks have run, on build E2's layout,
-and they pass. Build R, a `make signoff` at a1bd9fa, had not finished when
-this was written. The commits after a1bd9fa change only records.
+a1bd9fa: the partition `mythen_leg` with 28 checks and the top `mythen_ec`
+with 30, DRC with the kit's extra rules included. Build R carries the
+partition's final port budgets, moved once from flat timing of build E2
+(runs/rebudget.rst). Flat timing in all four contexts, the IR sum, the scan
+and reset simulations of both levels and the top's views pass in the same
+run, and the strict antenna check passed both GDS files in separate runs.
+`make signoff` itself failed, on the project's floorplan check of the routed
+top: scan chain 2 runs through the first stage of a synchronizer in
+`u_reg_core` without its second stage next (signoff/pending). Build F of the
+commit before passed `make signoff` as a whole. The figures below come from
+build R unless their row names another run. The commits after a1bd9fa change only records.
 
 Two clean builds of one commit in different folders give the same databases
 byte for byte (builds F and G, runs/repeat.rst), since every OpenROAD stage
@@ -61,51 +59,61 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build F |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build R |
 | Strobe to cleaned sample | 32 cycles | 29 | same |
-| Cells, four partitions and top | about 88,000 | 88,777 synthesized (4 x 19,104 + 12,361) | both sign-off runs of build F |
+| Cells, four partitions and top | about 88,000 | 88,777 synthesized (4 x 19,104 + 12,361) | both sign-off runs of build R |
 | Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | `--only` runs of runs/mutants.rst; survivors there |
 | Mutants, control | 14 of 20 | 18 of 20 | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
-| Partition setup, slow corner, extracted | slack 0 | +0.534 ns | partition sign-off run, build F |
-| Partition hold, fast corner, extracted | slack 0 | +0.008 ns (func and shift) | same |
-| Partition clock slew, typical corner | 150 ps | 102 ps worst | same |
+| Partition setup, slow corner, extracted | slack 0 | +0.278 ns | partition sign-off run, build R |
+| Partition hold, fast corner, extracted | slack 0 | +0.030 ns (func and shift) | same |
+| Partition clock slew, typical corner | 150 ps | 72 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 21.09 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build F |
-| Partition global-route overflow | 0 | 72 cells, over the SRAM pair | same |
-| Top setup, slow corner, extracted | slack 0 | +0.459 ns | top sign-off run, build F |
-| Top hold, fast corner, extracted | slack 0 | +0.066 ns (shift; +0.090 ns func) | same |
+| Partition power, typical corner, workload | - | 21.08 mW | same |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build R |
+| Partition global-route overflow | 0 | 59 cells, over the SRAM pair | same |
+| Top setup, slow corner, extracted | slack 0 | +0.703 ns | top sign-off run, build R |
+| Top hold, fast corner, extracted | slack 0 | +0.070 ns (shift; +0.084 ns func) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 97.81 mW | same |
-| Top DRC | no marker | 0 markers (91 minutes) | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` in `make signoff`, build F |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.437 ns (func, slow), hold +0.012 ns (fast) | `make flat-timing` in `make signoff`, build F |
-| Static IR drop, sum of both levels | 3% | 0.052% (partition) + 0.921% (top) = 0.973% on VDD, 0.321% on VSS | `make ir-sum` in `make signoff`, build F |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build F |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build F |
+| Top power, typical corner, workload | - | 97.88 mW | same |
+| Top DRC | no marker | 0 markers (79 minutes) | same |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` on copies of build R's GDS |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.479 ns (func, slow), hold +0.036 ns (fast) | `make flat-timing`, build R |
+| Static IR drop, sum of both levels | 3% | 0.052% (partition) + 0.764% (top) = 0.817% on VDD, 0.305% on VSS | `make ir-sum` in `make signoff`, build R |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build R |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build R |
+| Floorplan check, routed top | chains, channels, mirroring | chain 2 fails (synchronizer stage) | `make signoff`, build R |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
 
 ## Open items
 
-- Build F was constrained with the partition's first port budgets. The final
-  budgets of runs/rebudget.rst have been held only by the partition's timing
-  checks on build E2's layout (setup +0.165 ns, hold +0.046 ns). No whole
-  sign-off run with them has finished.
-- The partition's fast-corner hold is thin in build F (+0.008 ns). Its global
-  route repairs hold to a 0.05 ns margin, and the routes to the SRAM data
-  inputs took up to 0.043 ns of it (+0.046 ns in build E2, from the same
-  margin).
-- The partition's global route overflows in 72 cells over the SRAM pair,
-  where the supply stacks to the SRAMs' Metal4 bars take the router's Metal5
-  capacity. Detailed routing converges to no violation regardless.
+- The top's scan stitching orders flip-flops by location, and in build R it
+  put `u_reg_core.u_request_sync.stage1` on chain 2 without its second stage
+  next, so the floorplan check of the routed top fails and `make signoff`
+  fails with it (signoff/pending). The sign-off command's crossings check
+  passed. The stitching must keep each synchronizer's stages together.
+- The partition's fast-corner hold is thin: +0.030 ns in build R and +0.008
+  ns in build F. Its global route repairs hold to a 0.05 ns margin, and the
+  routes to the SRAM data inputs took up to 0.043 ns of it.
+- Build R's top needs `echo_est` held 0.039 ns past the partition's clock at
+  `u_leg3`, 9 ps more than that bus's -min budget of -0.03 ns. The
+  partition's own hold slack there (+0.092 ns) covers it and flat timing
+  passes, but the budget, which is not moved again, does not
+  (runs/rebudget.rst).
+- The top's route stage took 2 hours 10 minutes in build R, against 20 minutes
+  in build F. The detailed router held 86 to 88 Metal2 violations for five
+  iterations before it cleared them, and each of the six antenna rounds
+  rerouted slowly. Where those violations lay was not recorded, and the cause
+  was not found (runs/route5.rst).
 - `make signoff` stops at a level's route stage when the router or the
   antenna rounds leave any violation, and no stage repairs it afterwards.
-  The top's route stage needed all five rounds of build F, and each round
-  reroutes for 8 to 15 minutes.
+- The partition's global route overflows in 59 cells over the SRAM pair (72
+  in build F), where the supply stacks to the SRAMs' Metal4 bars take the
+  router's Metal5 capacity. Detailed routing converges to no violation
+  regardless.
 - The antenna margins of the route stage (5% at cell pins, 35% at macro
   pins) rest on the sites of builds C and D, where OpenROAD's checker read
   an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
@@ -153,11 +161,13 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build F of runs/route5.rst the build took 38 minutes on seven threads, 13 for
-the partition and 25 for the top. The partition's sign-off run took 9
-minutes and the top's 91 minutes, most of it in one single-threaded rule set
-of the kit's DRC deck (latch-up rules LU.c and LU.c1) on the flat assembled
-GDS. The whole `make signoff` took 2 hours 57 minutes.
+build R of runs/route5.rst the build took 2 hours 29 minutes on seven threads,
+14 for the partition and 2 hours 15 for the top, whose route stage converged
+slowly (see the open items). Build F of the commit before took 38 minutes.
+The partition's sign-off run took 9 minutes and the top's 79 minutes, most of
+it in one single-threaded rule set of the kit's DRC deck (latch-up rules LU.c
+and LU.c1) on the flat assembled GDS. The whole `make signoff` took 4 hours
+26 minutes and failed on the floorplan check.
 
 | Command | Result |
 | --- | --- |

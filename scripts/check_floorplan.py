@@ -165,10 +165,24 @@ def trace_chain(block, k):
 
 
 def second_stage(inst):
-    # Find the flip-flop that a synchronizer's first stage feeds
-    for iterm in inst.findITerm("Q").getNet().getITerms():
-        if iterm.getMTerm().getName() == "D" and is_scan_flop(iterm.getInst()):
-            return iterm.getInst()
+    # Find the flip-flop that a synchronizer's first stage feeds, directly or through
+    # the buffers and delay cells that hold repair puts on that path
+    stack = [inst.findITerm("Q").getNet()]
+    seen = set()
+    while stack:
+        net = stack.pop()
+        if net is None or net.getId() in seen:
+            continue
+        seen.add(net.getId())
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            load = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if pin == "D" and is_scan_flop(load):
+                return load
+            if pin == "A" and load.findITerm("X") is not None and is_buffer(load):
+                stack.append(load.findITerm("X").getNet())
     return None
 
 

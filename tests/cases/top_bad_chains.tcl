@@ -46,6 +46,36 @@ set last [last_flop [[$block findBTerm "scan_out\[[expr {$chains - 1}]\]"] getNe
 puts "top_bad_chains: renamed [$last getName] at the end of chain [expr {$chains - 1}]"
 $last rename u_damaged.stage1
 
+# Name a flip-flop inside chain 0 as a first stage whose next flip-flop on the chain is not
+# the one that its Q drives, directly or through buffers
+proc d_load {net} {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
+      return $inst
+    }
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A" && [$inst findITerm X] ne "NULL"} {
+      set found [d_load [[$inst findITerm X] getNet]]
+      if {$found ne "NULL"} {
+        return $found
+      }
+    }
+  }
+  return NULL
+}
+set flop [[first_flop [[$block findBTerm {scan_in[0]}] getNet]] getInst]
+while {1} {
+  set next [first_flop [[$flop findITerm Q] getNet]]
+  if {$next eq "NULL"} {
+    error "top_bad_chains: chain 0 has no flip-flop to rename"
+  }
+  set next [$next getInst]
+  if {[d_load [[$flop findITerm Q] getNet]] ne $next} break
+  set flop $next
+}
+puts "top_bad_chains: renamed [$flop getName] on chain 0, followed by [$next getName]"
+$flop rename u_damaged_middle.stage1
+
 # Bypass the lockup latch in front of u_leg2 on chain 3, and clock one latch of chain 6 from reg_clk
 if {[$block findInst u_leg2] ne "NULL"} {
   set latch [[[[$block findInst u_leg2] findITerm {scan_in[3]}] getNet] getITerms]

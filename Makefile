@@ -6,10 +6,12 @@ ROUTE_FROM = $(if $(filter trial,$(BLOCK)),$(OUT)/3_place.odb,$(OUT)/5_1_grt.odb
 OUT := build/$(BLOCK)
 LOGS := $(OUT)/logs
 HASHES := $(OUT)/inputs
+# The database that the final stage is written from, as the level's setup names it
+final_source = $(or $(shell sed -n 's/^set final(source) *//p' flow/$1/setup.tcl 2>/dev/null),5_route)
 
 export BLOCK NUM_THREADS
 
-.PHONY: synth floorplan place cts grt congestion route eco final gds image image-final trial clean-block FORCE
+.PHONY: synth floorplan place cts grt congestion route route-rc eco final gds image image-final trial clean-block FORCE
 
 synth: $(OUT)/1_synth.v
 floorplan: $(OUT)/2_floorplan.odb
@@ -18,6 +20,7 @@ congestion: $(OUT)/reports/congestion.rpt
 cts: $(OUT)/4_cts.odb
 grt: $(OUT)/5_1_grt.odb
 route: $(OUT)/5_route.odb
+route-rc: $(OUT)/5_route_slow.spef
 eco: $(OUT)/5_2_eco.odb
 final: $(OUT)/6_final.odb
 gds: $(OUT)/6_final.gds
@@ -45,8 +48,9 @@ $(HASHES)/congestion.txt: $(OUT)/3_place.odb
 $(HASHES)/cts.txt: $(OUT)/3_place.odb
 $(HASHES)/grt.txt: $(OUT)/4_cts.odb
 $(HASHES)/route.txt: $(ROUTE_FROM)
-$(HASHES)/eco.txt: $(OUT)/5_route.odb $(OUT)/6_final.odb
-$(HASHES)/final.txt: $(OUT)/5_route.odb
+$(HASHES)/rc.txt: $(OUT)/5_route.odb
+$(HASHES)/eco.txt: $(OUT)/5_route.odb $(OUT)/5_route_slow.spef
+$(HASHES)/final.txt: $(OUT)/$(call final_source,$(BLOCK)).odb
 $(HASHES)/gds.txt: $(OUT)/6_final.odb
 
 # Run one stage with its log in $(LOGS)
@@ -87,6 +91,10 @@ $(OUT)/5_1_grt.odb: $(HASHES)/grt.txt
 
 $(OUT)/5_route.odb: $(HASHES)/route.txt
 	$(call run_stage,5_route,$(OPENROAD) flow/lib/route.tcl)
+
+# Extract the routed database for the ECO; the fast corner's SPEF comes with the slow one's
+$(OUT)/5_route_slow.spef: $(HASHES)/rc.txt
+	$(call run_stage,5_route_rc,$(OPENROAD) flow/lib/route_rc.tcl)
 
 $(OUT)/5_2_eco.odb: $(HASHES)/eco.txt
 	$(call run_stage,5_2_eco,$(OPENROAD) flow/lib/eco.tcl)

@@ -141,16 +141,77 @@ diode round cleared. At the top, the same trial added 16 cells and rerouted
 Not done
 --------
 
-* No ``signoff run`` on ``5_2_eco.odb``. KLayout DRC, LVS, the typical corner
-  and the shift mode have not been checked on it.
+* No ``signoff run`` on ``5_2_eco.odb`` in this record; the section below
+  has one on the partition.
 * The final stage and the GDS still read ``5_route.odb``, so the ECO is not
-  in the hand-off.
+  in the hand-off (changed by the section below).
 * The stage's input manifest (``flow/lib/inputs.tcl``) lists
   ``5_route.odb`` but not the final stage's SPEF files. A changed extraction
-  in ``final.tcl`` therefore reruns the final stage but not the ECO.
+  in ``final.tcl`` therefore reruns the final stage but not the ECO (changed
+  by the section below).
 * The route stage's antenna rounds route the same database with the rules
   on, so they are expected to reroute the clock trunk too (1,997 markers after
   iteration 0 of the first round). That was not checked, and the stage was
   not changed.
 * While the rules are off, rerouted nets get only the default spacing to the
   clock trunk.
+
+The ECO in the hand-off
+-----------------------
+
+The ECO stage read the final stage's SPEF files, so the final stage could not
+be written from the ECO's result. The commit after 2ea6c61 splits the
+extraction off: a stage ``rc`` (``flow/lib/route_rc.tcl``, ``make route-rc``
+and ``make top-route-rc``) extracts ``5_route.odb`` as the final stage does
+and writes ``5_route_slow.spef`` and ``5_route_fast.spef``, which the ECO
+stage reads and its manifest lists. Each level's setup names the database
+that the final stage is written from, ``final(source)``: ``5_route``, as
+before, or ``5_2_eco``. The final stage's manifest lists that database, and
+the final stage stops on any other name. Both levels keep ``5_route``.
+
+Run X2 checked both settings on build R's partition, in a copy of its build
+folder, with ``NUM_THREADS`` 7:
+
+* With ``5_route``, the final stage reran (its manifest gained the setting)
+  and wrote a ``6_final.odb`` equal byte for byte to build R's, so the GDS
+  stage did not rerun.
+* With ``5_2_eco``, ``make BLOCK=mythen_leg gds`` ran ``rc``, the ECO, the
+  final stage and the GDS::
+
+      5_2_eco: 7 cells added, 0 resized
+      5_2_eco: 14 nets to reroute
+      5_2_eco: 0 detailed routing violations, 0 nets with antenna violations
+      5_2_eco: slow setup WNS +292 ps, was +292 ps
+      5_2_eco: slow hold WNS +167 ps, was +81 ps
+      5_2_eco: fast hold WNS +53 ps, was +30 ps
+      6_final: written from 5_2_eco.odb
+
+  ``signoff run signoff/mythen_leg.toml --record`` on the result gave
+  SIGNOFF PASS with 28 checks, DRC and LVS included:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Figure
+       - Build R
+       - Run X2, ECO in the hand-off
+     * - Setup, slow corner
+       - +0.278 ns
+       - +0.278 ns
+     * - Hold, fast corner, func
+       - +0.030 ns
+       - +0.048 ns
+     * - Hold, fast corner, shift
+       - +0.030 ns
+       - +0.032 ns
+     * - Cell area
+       - 317,066 um2
+       - 317,181 um2
+     * - Power, typical corner
+       - 21.08 mW
+       - 21.08 mW
+
+The shift mode's hold moved by 2 ps only, since the flow's own constraints
+leave ``scan_en`` free and the ECO repairs to them. The top was not rebuilt
+on these partition views, so no top or flat-timing run has read them, and
+the hand-off of this repository stays on ``5_route``.

@@ -230,12 +230,27 @@ in the ``make signoff``, but the floorplan check of the routed top failed, and
     FLOORPLAN FAIL mythen_ec: 1 failed ['chain_2']
     signoff: a check failed, see above
 
-The top's chains are stitched by location after global placement, and in
-this placement the request synchronizer's second stage fell elsewhere on the
-chain. The sign-off command's crossings check passed on the same layout. The
-miss stands in signoff/pending. The fix belongs in the top's stitching
-(``flow/mythen_ec/scan.tcl``), which must keep a synchronizer's stages next
-to each other; it was not made in this pass. The strict antenna check, which
+The first reading of this miss, that the stitching had put the request
+synchronizer's second stage elsewhere on the chain, was wrong. The scan step's
+own log shows the pair adjacent::
+
+    scan: chain 2 holds u_reg_core.u_request_sync.stage1$_DFF_P_ at 26 and its second stage at 27
+
+Reading the routed database (``6_final.odb``) shows the cause: hold repair
+put two delay cells on the first stage's output, one in front of the second
+stage's D pin and one in front of its SCD pin::
+
+    u_reg_core.u_request_sync.stage1$_DFF_P_ u_reg_core.u_request_sync.stage1
+        hold9236 sg13g2_dlygate4sd3_1 A
+        hold9230 sg13g2_dlygate4sd3_1 A
+        u_reg_core.u_request_sync.stage1$_DFF_P_ sg13g2_sdfrbpq_1 Q
+
+The floorplan check looked for the second stage only on the first stage's own
+output net, so it found none. The check now follows buffers and delay cells
+on that path, as it already did along the chain, and passes this top with all
+nine chains; the damaged-chain case gained a first stage in mid-chain whose
+next flip-flop is not the one it feeds, which the check fails on both levels.
+The run that clears the miss is recorded in ``signoff6.rst``. The strict antenna check, which
 ``make signoff`` runs after the floorplan check, did not run in it, and passed
 both GDS files in the separate runs above. ``runs/signoff.csv`` and the
 layout pictures are committed from this build.

@@ -7,13 +7,13 @@ set_propagated_clock [all_clocks]
 set_dont_use $kit(dont_use)
 set_routing
 
-# Read the final stage's parasitics of the same routed database
+# Read the parasitics that the rc stage extracted from the same routed database
 # Extracting here would spoil the routing: extract_parasitics rewrites every net's wire,
 # drops the router's patches and joins some pin access points on a slant, which the router
 # then rejects (DRT-1010) or cannot clean. It also leaves the timer without parasitics
 # until a SPEF is read back.
 foreach corner $kit(corners) {
-  set spef $output/6_final_$corner.spef
+  set spef $output/5_route_$corner.spef
   if {![file exists $spef] || [file mtime $spef] < [file mtime $output/5_route.odb]} {
     error "5_2_eco: $spef is missing or older than 5_route.odb"
   }

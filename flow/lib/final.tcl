@@ -2,7 +2,14 @@
 
 source flow/lib/common.tcl
 set ::clock_tree_built 1
-open_stage 5_route
+
+# Start from the routed database, or from the ECO's result where the level's setup names it
+set final_source [expr {[info exists final(source)] ? $final(source) : "5_route"}]
+if {$final_source ni {5_route 5_2_eco}} {
+  error "6_final: final(source) is '$final_source', not 5_route or 5_2_eco"
+}
+puts "6_final: written from $final_source.odb"
+open_stage $final_source
 set_propagated_clock [all_clocks]
 
 # Write the database and the netlists before extraction, which drops the router's patches

@@ -14,8 +14,9 @@ set stage_files {
   cts {flow/lib/cts.tcl build/BLOCK/3_place.odb}
   grt {flow/lib/grt.tcl build/BLOCK/4_cts.odb}
   route {flow/lib/route.tcl build/BLOCK/ROUTE_FROM.odb}
-  eco {flow/lib/eco.tcl build/BLOCK/5_route.odb}
-  final {flow/lib/final.tcl build/BLOCK/5_route.odb}
+  rc {flow/lib/route_rc.tcl build/BLOCK/5_route.odb}
+  eco {flow/lib/eco.tcl build/BLOCK/5_route.odb build/BLOCK/5_route_slow.spef build/BLOCK/5_route_fast.spef}
+  final {flow/lib/final.tcl build/BLOCK/FINAL_SOURCE.odb}
   gds {flow/lib/gds.py build/BLOCK/6_final.odb}
   views {flow/lib/views.tcl}
 }
@@ -27,14 +28,15 @@ set stage_settings {
   cts {flow place route cts partition}
   grt {flow place route cts grt partition}
   route {flow place route droute partition}
+  rc {flow route partition}
   eco {flow place route droute cts eco partition}
-  final {flow route partition}
+  final {flow route partition final}
   gds {flow partition}
   views {flow}
 }
 set tools {synth {yosys -V} floorplan {openroad -version} place {openroad -version}
   congestion {openroad -version} cts {openroad -version} grt {openroad -version}
-  route {openroad -version} eco {openroad -version} final {openroad -version} gds {klayout -v} views {openroad -version}}
+  route {openroad -version} rc {openroad -version} eco {openroad -version} final {openroad -version} gds {klayout -v} views {openroad -version}}
 
 # Collect the files
 set files [list flow/lib/kit.tcl]
@@ -63,8 +65,9 @@ if {$stage eq "synth"} {
   }
 }
 set route_from [expr {$block eq "trial" ? "3_place" : "5_1_grt"}]
+set final_source [expr {[info exists final(source)] ? $final(source) : "5_route"}]
 foreach file [dict get $stage_files $stage] {
-  lappend files [string map [list BLOCK $block ROUTE_FROM $route_from] $file]
+  lappend files [string map [list BLOCK $block ROUTE_FROM $route_from FINAL_SOURCE $final_source] $file]
 }
 
 # Add the database that the views are written from, and the synthesis script of a level

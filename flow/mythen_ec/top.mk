@@ -13,7 +13,7 @@ TOP_VIEWS := $(TOP_OUT)/views
 TOP_VIEW_FILES := $(TOP_VIEWS)/mythen_ec.lef $(foreach corner,slow typ fast,$(TOP_VIEWS)/mythen_ec_$(corner).lib)
 TOP_VIEW_RUN := BLOCK=mythen_ec NUM_THREADS=$(NUM_THREADS) VIEW_SOURCE=$(TOP_OUT)/6_final.odb
 
-.PHONY: top-views views top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-gds top-image top-image-final top-early
+.PHONY: top-views views top-synth top-floorplan top-place top-cts top-grt top-route top-route-rc top-eco top-final top-gds top-image top-image-final top-early
 
 LEG_VIEW_FILES := $(LEG_VIEWS)/mythen_leg.lef $(foreach corner,slow typ fast,$(LEG_VIEWS)/mythen_leg_$(corner).lib)
 
@@ -24,6 +24,7 @@ top-place: $(TOP_OUT)/3_place.odb
 top-cts: $(TOP_OUT)/4_cts.odb
 top-grt: $(TOP_OUT)/5_1_grt.odb
 top-route: $(TOP_OUT)/5_route.odb
+top-route-rc: $(TOP_OUT)/5_route_slow.spef
 top-eco: $(TOP_OUT)/5_2_eco.odb
 top-final: $(TOP_OUT)/6_final.odb
 top-gds: $(TOP_OUT)/6_final.gds
@@ -43,8 +44,9 @@ $(TOP_HASHES)/place.txt: $(TOP_OUT)/2_floorplan.odb
 $(TOP_HASHES)/cts.txt: $(TOP_OUT)/3_place.odb
 $(TOP_HASHES)/grt.txt: $(TOP_OUT)/4_cts.odb
 $(TOP_HASHES)/route.txt: $(TOP_OUT)/5_1_grt.odb
-$(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb $(TOP_OUT)/6_final.odb
-$(TOP_HASHES)/final.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/rc.txt: $(TOP_OUT)/5_route.odb
+$(TOP_HASHES)/eco.txt: $(TOP_OUT)/5_route.odb $(TOP_OUT)/5_route_slow.spef
+$(TOP_HASHES)/final.txt: $(TOP_OUT)/$(call final_source,mythen_ec).odb
 $(TOP_HASHES)/gds.txt: $(TOP_OUT)/6_final.odb $(LEG_OUT)/6_final.gds
 
 # Write the partition's abstract and one timing view a corner, each in a session of its own
@@ -94,6 +96,10 @@ $(TOP_OUT)/5_1_grt.odb: $(TOP_HASHES)/grt.txt
 $(TOP_OUT)/5_route.odb: $(TOP_HASHES)/route.txt
 	$(TOP_RUN) $(OPENROAD) flow/lib/route.tcl > $(TOP_LOGS)/5_route.log 2>&1
 	@grep -h "^5_route" $(TOP_LOGS)/5_route.log
+
+$(TOP_OUT)/5_route_slow.spef: $(TOP_HASHES)/rc.txt
+	$(TOP_RUN) $(OPENROAD) flow/lib/route_rc.tcl > $(TOP_LOGS)/5_route_rc.log 2>&1
+	@grep -h "^5_route_rc" $(TOP_LOGS)/5_route_rc.log
 
 $(TOP_OUT)/5_2_eco.odb: $(TOP_HASHES)/eco.txt
 	$(TOP_RUN) $(OPENROAD) flow/lib/eco.tcl > $(TOP_LOGS)/5_2_eco.log 2>&1

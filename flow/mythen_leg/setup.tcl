@@ -83,6 +83,9 @@ set grt(rounds) 4
 # Timing ECO on the routed database
 set eco(hold_margin) 0.05
 set eco(max_buffer_percent) 2
+# The database that the final stage, and with it the hand-off, is written from: 5_route,
+# or 5_2_eco to hand off the ECO's result
+set final(source) 5_route
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set cts(sram_lead) 0.4
 set cts(max_sink_distance) 150

@@ -181,7 +181,7 @@ and LU.c1) on the flat assembled GDS. The whole `make signoff` took 4 hours
 | `make BLOCK=mythen_leg congestion` | global-route probe and report of the placed partition |
 | `make antenna-strict` | the strict antenna deck on the top's GDS (`ANTENNA_BLOCK=mythen_leg` for the partition's) |
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
-| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the final stage's parasitics (not part of the build) |
+| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels keep `5_route`) |
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |

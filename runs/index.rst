@@ -278,13 +278,32 @@ run did not reach that figure.
      - -
      - -
      - -
+   * - ``signoff6.rst``, build S (clean), both levels
+     - 2ea6c61
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
+     - +0.278 (leg), +0.703 (top), extracted
+     - 0
+     - +0.030 (leg), +0.070 (top)
+     - 59 (leg), 1 (top)
+     - 0
+     - 317,066 (leg), 301,020 (top)
+   * - ``signoff6.rst``, build T, partition handed off from its ECO
+     - a18dee7 with the partition's ``final(source)`` at ``5_2_eco``
+     - ``make signoff`` passed, partition stages reused from build R and run X2
+     - +0.278 (leg), +0.553 (top), extracted
+     - 0
+     - +0.032 (leg), +0.069 (top)
+     - 59 (leg), 4 (top)
+     - 0
+     - 317,181 (leg), 301,156 (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
 ``mutants.rst`` (mutant survivors and coverage), ``antenna.rst`` (the
 strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
-``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, and
+``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, ``signoff6.rst`` builds S, R2 and T and the
+top route's slow patch, and
 ``repeat.rst`` where the builds stopped repeating and how they were made to
 repeat. ``rebudget.rst`` moves the partition's port budgets once.
 ``flat_timing.rst`` (flat timing of the placed and first routed levels),

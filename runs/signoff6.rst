@@ -120,3 +120,73 @@ it had left open::
 This is the router's own consistency check failing, not a rule of the
 design. It was not followed up, and X1 says nothing about the route time.
 The setting stays at 0, and the route time stays an open item.
+
+Runs of ``make signoff`` after the check's repair
+-------------------------------------------------
+
+All three ran on seven threads (``NUM_THREADS`` 7, ``signoff run -j 4``).
+
+* Build S: ``make signoff`` at commit 2ea6c61 in a fresh clone with an empty
+  build folder, from 09:05 to 14:06 (5 hours 1 minute, beside the other
+  runs). Its routed databases of both levels are equal byte for byte to
+  build R's, and its ``runs/signoff.csv`` to build R's. The top's route again
+  held 87 violations at iteration 7.
+* Build R2: ``make signoff`` at commit 2ea6c61 in build R's folder. Every
+  build stage's manifest matched, so only the sign-off runs and the
+  project's checks ran, from 09:05 to 11:37.
+* Build T: ``make signoff`` at commit a18dee7 with one line changed,
+  ``set final(source) 5_2_eco`` in ``flow/mythen_leg/setup.tcl`` (committed
+  in the run's own clone only). It ran in a copy of build R's folder in which
+  run X2 (runs/eco.rst) had made the partition's ECO, so the partition's
+  stages up to the GDS matched their manifests; the partition's views and
+  the whole top were rebuilt, from 10:37 to 13:57.
+
+Each ended::
+
+    SIGNOFF PASS mythen_leg: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS mythen_ec: 30 passed; not applicable: frozen, rebuilt, faults, record
+    FLOORPLAN PASS mythen_ec: 0 failed []
+    antenna_strict: PASS mythen_ec: no antenna markers (limit 200, no diode counted below the layer that joins it)
+    signoff: both sign-off runs and the project's checks passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build S (and R2)
+     - Build T, partition from its ECO
+   * - Partition setup, slow corner
+     - +0.278 ns
+     - +0.278 ns
+   * - Partition hold, fast corner, func / shift
+     - +0.030 / +0.030 ns
+     - +0.048 / +0.032 ns
+   * - Partition cell area
+     - 317,066 um2
+     - 317,181 um2
+   * - Top setup, slow corner
+     - +0.703 ns
+     - +0.553 ns
+   * - Top hold, fast corner, func / shift
+     - +0.084 / +0.070 ns
+     - +0.113 / +0.069 ns
+   * - Top cell area
+     - 301,020 um2
+     - 301,156 um2
+   * - Top power, typical corner
+     - 97.89 mW
+     - 97.85 mW
+   * - Flat timing, setup (func, slow) / hold (fast)
+     - +0.479 / +0.036 ns
+     - +0.479 / +0.069 ns
+   * - IR sum on VDD
+     - 0.052 + 0.764 = 0.817%
+     - 0.052 + 0.905 = 0.957%
+
+Build T's top route converged in its first passes (0 violations at
+iteration 4) and took about 25 minutes with its antenna rounds, against 2
+hours 10 minutes in builds R and S; its placement differs, since the
+partition's views changed. Main keeps ``final(source)`` at ``5_route`` for
+both levels: build T reused build R's partition stages rather than starting
+from an empty folder, and no clean build of that setting has run. The next
+clean ``make signoff`` can take it.

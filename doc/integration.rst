@@ -312,9 +312,12 @@ R, a ``make signoff`` at commit a1bd9fa (runs/route5.rst). The sign-off run
 of each level ended in SIGNOFF PASS, flat timing of both levels in all four
 contexts passed in every mode and corner, and the scan and reset simulations
 of both levels passed. The project's floorplan check of the routed top failed
-on one scan chain, which is listed in signoff/pending. runs/route5.rst holds
-the flat timing results, and the README gives the sign-off figures with their
-build.
+there on a fault of the check itself (it did not follow hold-repair delay
+cells from a synchronizer's first stage), repaired at commit 2ea6c61. Build S,
+a ``make signoff`` of that commit from an empty folder, gave the same layouts
+byte for byte and passed as a whole (runs/signoff6.rst). runs/route5.rst
+holds the flat timing results, and the README gives the sign-off figures with
+their build.
 
 .. list-table::
    :header-rows: 1

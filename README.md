@@ -12,7 +12,8 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build R in runs/route5.rst,
+The picture is the routed top level of build R in runs/route5.rst (equal
+byte for byte to build S's),
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the

@@ -162,8 +162,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 5 minutes (281 s) on 15 cores in a fresh clone
-at commit a1bd9fa, with an empty HOME.
+on both levels. It passed in 5 minutes (280 s) on 15 cores in a fresh clone
+at commit 4cebd16, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat

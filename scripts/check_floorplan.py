@@ -18,6 +18,9 @@ SCAN_CHAINS = {"mythen_leg": 8, "mythen_ec": 9}
 LEG_ORIENTS = ["R0", "R0", "MY", "MY"]
 TOP_LAYER = {"mythen_leg": "Metal5", "mythen_ec": "TopMetal1"}
 PIN_FACING = {"R90": "east", "MXR90": "east", "R270": "west", "MYR90": "west"}
+# Synchronizers in the RTL: the partition's core reset; the top's core reset, register
+# request, acknowledge and register-domain reset
+SYNCHRONIZERS = {"mythen_leg": 1, "mythen_ec": 4}
 
 failures = []
 
@@ -270,6 +273,22 @@ def check_common(block_name, block):
     flops = [inst for inst in block.getInsts() if is_flop(inst)]
     plain = [inst.getName() for inst in flops if not inst.getMaster().getName().startswith("sg13g2_sdf")]
     check("scan_flops", flops and not plain, f"{len(flops)} flip-flops, {len(plain)} without scan {plain[:3]}")
+
+    # Check that each synchronizer's first stage drives its second stage's D pin with no cell
+    # between them, since a repair cell there shortens the first stage's resolution time
+    first_stages = [inst for inst in flops if re.search(r"\.stage1\$", inst.getName())]
+    joined = []
+    for inst in first_stages:
+        net = inst.findITerm("Q").getNet()
+        loads = [] if net is None else [iterm.getInst() for iterm in net.getITerms()
+                                          if iterm.isInputSignal() and iterm.getMTerm().getName() == "D"
+                                          and is_flop(iterm.getInst())]
+        if loads:
+            joined.append(inst.getName())
+    apart = [inst.getName() for inst in first_stages if inst.getName() not in joined]
+    check("synchronizers", len(first_stages) == SYNCHRONIZERS[block_name] and not apart,
+          f"{len(first_stages)} first stages, target {SYNCHRONIZERS[block_name]}, "
+          f"{len(apart)} not joined to a second stage by a bare net {apart[:3]}")
 
 
 def check_leg(block):

@@ -318,6 +318,28 @@ proc registers {pattern} {
   return [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
 
+# Keep the net from each synchronizer's first stage to its second free of repair cells
+# Hold repair had put two delay cells, 0.24 ns each at the fast corner, between the stages of
+# the top's request synchronizer, on a 0.13 ns clock skew between two leaves of the tree,
+# which took 0.64 ns of the slow corner's 7.27 ns from the first stage's resolution time
+# (runs/synchronizer.rst). The net is marked do-not-touch in the database, so that every
+# later stage keeps it.
+proc protect_synchronizers {} {
+  set protected {}
+  foreach inst [registers {\.stage1\$}] {
+    set net [[$inst findITerm Q] getNet]
+    if {$net eq "NULL"} {
+      error "protect_synchronizers: [$inst getName] drives no net"
+    }
+    $net setDoNotTouch 1
+    lappend protected [$net getName]
+  }
+  if {![llength $protected]} {
+    error "protect_synchronizers: no synchronizer first stage found"
+  }
+  puts "protect_synchronizers: [llength $protected] nets kept free of repair cells: [join $protected {, }]"
+}
+
 # Set registers side by side in rows of the given width, centred on x from y upwards, and hold
 # them through global placement
 # The placer has no working guide region beside a macro: with one it counts the macro's area

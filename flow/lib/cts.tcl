@@ -176,6 +176,7 @@ estimate_parasitics -placement
 report_clock_arrivals 4_cts_taps
 
 # Repair setup, then hold at both corners
+protect_synchronizers
 estimate_parasitics -placement
 repair_timing -setup -skip_pin_swap -setup_margin $cts(setup_margin)
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent 20

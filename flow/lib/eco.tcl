@@ -60,6 +60,7 @@ set before [net_pins $block]
 set places [cell_places $block]
 
 # Repair hold and setup
+protect_synchronizers
 remove_fillers
 global_route -start_incremental
 repair_timing -hold -hold_margin $eco(hold_margin) -max_buffer_percent $eco(max_buffer_percent)

@@ -16,6 +16,7 @@ global_route -congestion_report_file $output/reports/5_1_grt_congestion.rpt \
   -congestion_iterations 100 -allow_congestion -verbose
 
 # Repair setup and hold from the routed estimate
+protect_synchronizers
 estimate_parasitics -global_routing
 report_slack 5_1_grt_before_repair current
 report_hold 5_1_grt_before_repair

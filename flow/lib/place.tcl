@@ -32,6 +32,7 @@ if {[llength [macro_instances]] > 0} {
 }
 
 # Repair slew, capacitance and fanout
+protect_synchronizers
 repair_design
 
 # Drop the density caps before legalising

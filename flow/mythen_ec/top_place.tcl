@@ -27,6 +27,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Repair slew, capacitance and fanout, then setup on the long strip runs
+protect_synchronizers
 repair_design
 repair_timing -setup -skip_pin_swap
 

@@ -85,7 +85,10 @@ set eco(hold_margin) 0.05
 set eco(max_buffer_percent) 2
 # The database that the final stage, and with it the hand-off, is written from: 5_route,
 # or 5_2_eco to hand off the ECO's result
-set final(source) 5_route
+# The ECO raised fast-corner hold from +0.030 ns to +0.048 ns (func) and +0.032 ns (shift)
+# on build R's partition, and the top signed off on its views in build T (runs/eco.rst,
+# runs/signoff6.rst).
+set final(source) 5_2_eco
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}
 set cts(sram_lead) 0.4
 set cts(max_sink_distance) 150

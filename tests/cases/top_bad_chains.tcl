@@ -90,5 +90,26 @@ if {[$block findInst u_leg2] ne "NULL"} {
   [$latch findITerm GATE_N] connect [[$block findBTerm reg_clk] getNet]
 }
 
+# Put a delay cell between a synchronizer's first stage and its second stage's D pin, as
+# hold repair did before the net was kept free of repair cells
+foreach inst [$block getInsts] {
+  if {![regexp {\.stage1\$} [$inst getName]]} continue
+  set net [[$inst findITerm Q] getNet]
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] ne "D" || [[$iterm getInst] findITerm SCD] eq "NULL"} continue
+    set delay [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dlygate4sd3_1] damaged_delay]
+    set delayed [odb::dbNet_create $block damaged_delay_net]
+    $delay setLocation {*}[[$iterm getInst] getLocation]
+    $delay setPlacementStatus PLACED
+    $iterm disconnect
+    $iterm connect $delayed
+    [$delay findITerm A] connect $net
+    [$delay findITerm X] connect $delayed
+    puts "top_bad_chains: put [$delay getName] in front of [[$iterm getInst] getName]/D"
+    break
+  }
+  break
+}
+
 write_db $::env(TARGET)
 puts "top_bad_chains: wrote $::env(TARGET)"

@@ -192,7 +192,7 @@ in ``func``.
      - input
      - 2.91 (bound)
      - none
-     - 16.0
+     - 28.29
 
 The negative ``-min`` on ``echo_est`` means that the estimate must stay stable
 for 0.03 ns after the partition's clock edge, which the top needs at
@@ -202,7 +202,9 @@ cycle through the lockup latch at the partition boundary, which is why
 ``test_mode`` are held by case analysis and keep the first budget. In
 ``func``, ``core_rst_n`` enters the partition's reset synchronizer, so it is
 bounded by ``set_max_delay`` and has no hold check. In ``shift`` it is timed
-as a port with the first budget.
+as a port. Its ``shift`` budget was split later than the buses', from flat
+timing of build S, where the top took 17.44 ns to ``u_leg3``, more than the
+first budget of 16 ns.
 
 Clocks and resets
 -----------------

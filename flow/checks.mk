@@ -16,6 +16,7 @@ flat-timing:
 # Split each partition port's slack between the levels, from flat timing of the sign-off runs
 # Each bus's worst context sets the top's share. The budgets were moved once, from build E2
 # (runs/rebudget.rst); on a later build this shows the split without moving them again.
+# core_rst_n is bounded by set_max_delay in functional mode only, and is split like a bus in shift mode.
 REBUDGET_OUT ?= build/rebudget
 LEG_TIMING := $(FLAT_LEG_OUT)/timing
 rebudget:
@@ -27,7 +28,7 @@ rebudget:
 	      PORT_LIBRARY=$(REBUDGET_OUT)/flat/lib PORT_OUT=$(REBUDGET_OUT)/partition_$${mode}_$${corner%%:*}.csv \
 	      sta -no_init -no_splash -exit -threads 1 scripts/port_slack.tcl || exit 1; \
 	  done; \
-	  python3 scripts/rebudget.py --mode $$mode --sdc $(LEG_TIMING)/$$mode/slow_1p08V_125C/effective.sdc \
+	  python3 scripts/rebudget.py --mode $$mode --bounded "$$(if [ $$mode = func ]; then echo core_rst_n; fi)" --sdc $(LEG_TIMING)/$$mode/slow_1p08V_125C/effective.sdc \
 	    --flat $(REBUDGET_OUT)/flat --partition $(REBUDGET_OUT) --out $(REBUDGET_OUT)/budgets_$$mode.csv || exit 1; \
 	done
 

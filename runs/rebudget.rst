@@ -259,6 +259,26 @@ than its -min budget of -0.03 ns. The partition's own hold slack on
 ``echo_est`` is +0.092 ns or more, so flat timing passes, but the budget does
 not cover build R's top on this bus.
 
+Core reset in shift mode
+------------------------
+
+``scripts/rebudget.py`` had left ``core_rst_n`` out of both modes, since a
+``set_max_delay`` bounds it in functional mode. In shift mode it is timed as a
+port, so ``make rebudget`` now splits it there like a bus. Run on the sign-off
+runs of build S (``make rebudget REBUDGET_OUT=build/rebudget_s FLAT_JOBS=3``,
+5 minutes 50 seconds), it printed::
+
+    rebudget: core_rst_n: -max 16.00 -> 28.29 ns (top 17.438 in u_leg3, partition up to 39.135), -min 0.00 -> 0.00 ns
+
+The top's input delay of 16 ns at its own port plus the reset's run across
+the die to ``u_leg3`` came to 17.44 ns, more than the first budget. Flat
+timing had passed, as the partition's path from the pin is short. The shift
+budget is now 28.29 ns in ``constraints/mythen_leg/shift.sdc``, with its own
+``[[timing.port]]`` entry. With these files copied into the clone of build S,
+``signoff run signoff/mythen_leg.toml --only timing`` passed all eight timing
+checks (SIGNOFF PARTIAL, as only timing ran). The other shift budgets in the
+same run moved by less than 0.62 ns and were left as they are.
+
 Not checked
 -----------
 

@@ -183,6 +183,11 @@ modes = ["shift"]
 output_ns = [0.00, 21.55]
 
 [[timing.port]]
+name = "core_rst_n"
+modes = ["shift"]
+input_ns = [0.00, 28.29]
+
+[[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
 input_ns = [0.00, 29.64]

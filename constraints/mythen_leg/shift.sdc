@@ -55,6 +55,7 @@ set_output_delay {*}$outside -max 29.73 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # Core reset
-# Timed as a port in this mode, with the first budget
-set_input_delay {*}$outside -max 16.0 [get_ports core_rst_n]
+# Timed as a port in this mode. The top's share reached 17.44 ns at u_leg3 in build S, over
+# the first budget of 16 ns, so the slack was split as for the data buses (runs/rebudget.rst).
+set_input_delay {*}$outside -max 28.29 [get_ports core_rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]

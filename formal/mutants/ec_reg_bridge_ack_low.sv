@@ -1,0 +1,120 @@
+// Register port, register clock side, ack_low clear stuck at 0
+
+module ec_reg_bridge (
+  input  logic        reg_clk,
+  input  logic        reg_rst_n,
+  input  logic        test_mode,
+
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [11:0] reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  output logic        request,
+  output logic        request_tag,
+  output logic        write,
+  output logic [11:0] addr,
+  output logic [31:0] wdata,
+  input  logic        ack,
+  input  logic        ack_tag,
+  input  logic [31:0] rdata
+);
+
+  logic rst_n;
+  logic reset_held;
+  logic armed;
+  logic request_next;
+  logic ack_sync;
+  logic ack_low;
+  logic ack_match;
+
+  mythen_reset_sync u_reset_sync (
+    .clk       (reg_clk),
+    .rst_n     (reg_rst_n),
+    .test_mode (test_mode),
+    .rst_sync_n(rst_n)
+  );
+
+  // Pass a request only after reg_req has been seen low
+  // The flag is cleared on the first edge of a reset and then collects low
+  // samples through the reset, so that a request lowered in reset and raised
+  // in the first cycle after it is passed on.
+  always_ff @(posedge reg_clk) begin
+    reset_held <= !rst_n;
+    armed <= (armed & (rst_n | reset_held)) | !reg_req;
+  end
+
+  assign request_next = reg_req & armed;
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request <= 1'b0;
+    end else begin
+      request <= request_next;
+    end
+  end
+
+  // Hold the fields from the edge that raises the request
+  always_ff @(posedge reg_clk) begin
+    if (!request) begin
+      write <= reg_write;
+      addr <= reg_addr;
+      wdata <= reg_wdata;
+    end
+  end
+
+  // Give each request a new tag
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_tag <= 1'b0;
+    end else if (request_next && !request) begin
+      request_tag <= !request_tag;
+    end
+  end
+
+  // Synchronize the acknowledge
+  mythen_sync u_ack_sync (
+    .clk(reg_clk),
+    .d  (ack),
+    .q  (ack_sync)
+  );
+
+  // Accept only a new acknowledge for the request that is up now
+  // After a core reset the core can repeat an access whose request is
+  // already falling. The tag and the low acknowledge seen since the request
+  // rose keep that late acknowledge from answering the next request.
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_low <= 1'b0;
+    end else if (1'b0) begin
+      ack_low <= 1'b0;
+    end else if (!ack_sync) begin
+      ack_low <= 1'b1;
+    end
+  end
+
+  assign ack_match = ack_sync && request && ack_low && (ack_tag == request_tag);
+
+  // Hold reg_ack until the core lowers its acknowledge
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_ack <= 1'b0;
+    end else if (reg_ack) begin
+      reg_ack <= ack_sync;
+    end else begin
+      reg_ack <= ack_match;
+    end
+  end
+
+  // Capture read data as the acknowledge rises
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_rdata <= '0;
+    end else if (ack_match && !reg_ack) begin
+      reg_rdata <= rdata;
+    end
+  end
+
+endmodule

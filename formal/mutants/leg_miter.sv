@@ -1,0 +1,394 @@
+// Partition miter
+
+module sram_pair (
+  input             clk,
+  input             gold_men,
+  input             gold_wen,
+  input             gold_ren,
+  input      [5:0]  gold_addr,
+  input      [63:0] gold_din,
+  input      [63:0] gold_bm,
+  output reg [63:0] gold_dout,
+  input             gate_men,
+  input             gate_wen,
+  input             gate_ren,
+  input      [5:0]  gate_addr,
+  input      [63:0] gate_din,
+  input      [63:0] gate_bm,
+  output reg [63:0] gate_dout
+);
+
+  // The array itself is not modelled. Each read returns a free word, and the
+  // two copies get the same word when they read one address on one edge.
+  // That is sound as long as both copies make the same writes, which the
+  // assertions below check on every edge.
+  (* anyseq *) wire [63:0] gold_word;
+  (* anyseq *) wire [63:0] gate_word;
+
+  wire gold_write = gold_men & gold_wen;
+  wire gate_write = gate_men & gate_wen;
+  wire gold_read = gold_men & gold_ren;
+  wire gate_read = gate_men & gate_ren;
+
+  always @* begin
+    if (gold_read && gate_read && !gold_write && !gate_write && gold_addr == gate_addr) begin
+      assume (gold_word == gate_word);
+    end
+  end
+
+  // Load the read register as the macro does, write-through included
+  always @(posedge clk) begin
+    if (gold_write && gold_ren) begin
+      gold_dout <= (gold_word & ~gold_bm) | (gold_din & gold_bm);
+    end else if (gold_read) begin
+      gold_dout <= gold_word;
+    end
+    if (gate_write && gate_ren) begin
+      gate_dout <= (gate_word & ~gate_bm) | (gate_din & gate_bm);
+    end else if (gate_read) begin
+      gate_dout <= gate_word;
+    end
+  end
+
+  always @* begin
+    if ($initstate) begin
+      assume (gold_dout == gate_dout);
+    end
+  end
+
+  // Check that both copies change the array alike
+  // A write with an all-zero mask changes no bit, so it counts as no write.
+  wire [63:0] gold_mask = gold_write ? gold_bm : 64'd0;
+  wire [63:0] gate_mask = gate_write ? gate_bm : 64'd0;
+
+  always @* begin
+    assert (gold_mask == gate_mask);
+    assert ((gold_din & gold_mask) == (gate_din & gate_mask));
+    if (gold_mask != 64'd0) begin
+      assert (gold_addr == gate_addr);
+    end
+  end
+
+endmodule
+
+module leg_miter (
+  input          core_clk,
+  input          core_rst_n,
+  input          top_rst_n,
+  input  [119:0] win_filter,
+  input  [119:0] win_update,
+  input          seq_slot,
+  input          seq_start,
+  input  [2:0]   seq_phase,
+  input          upd_enable,
+  input  [1:0]   upd_sign,
+  input  [3:0]   upd_step,
+  input          coef_req,
+  input          coef_write,
+  input  [8:0]   coef_addr,
+  input  [31:0]  coef_wdata
+);
+
+  localparam SRAMS = 3;
+
+  `include "state_wires.vh"
+
+  wire        gold_coef_ack;
+  wire [31:0] gold_coef_rdata;
+  wire [23:0] gold_echo_est;
+  wire        gold_echo_valid;
+  wire        gate_coef_ack;
+  wire [31:0] gate_coef_rdata;
+  wire [23:0] gate_echo_est;
+  wire        gate_echo_valid;
+
+  wire [SRAMS-1:0]    gold_men;
+  wire [SRAMS-1:0]    gold_wen;
+  wire [SRAMS-1:0]    gold_ren;
+  wire [SRAMS*6-1:0]  gold_addr;
+  wire [SRAMS*64-1:0] gold_din;
+  wire [SRAMS*64-1:0] gold_bm;
+  wire [SRAMS*64-1:0] gold_dout;
+  wire [SRAMS-1:0]    gate_men;
+  wire [SRAMS-1:0]    gate_wen;
+  wire [SRAMS-1:0]    gate_ren;
+  wire [SRAMS*6-1:0]  gate_addr;
+  wire [SRAMS*64-1:0] gate_din;
+  wire [SRAMS*64-1:0] gate_bm;
+  wire [SRAMS*64-1:0] gate_dout;
+
+  // Original and mutant on the same inputs
+  leg_gold u_gold (
+    `include "state_gold.vh"
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (8'd0),
+    .win_filter (win_filter),
+    .win_update (win_update),
+    .seq_slot   (seq_slot),
+    .seq_start  (seq_start),
+    .seq_phase  (seq_phase),
+    .upd_enable (upd_enable),
+    .upd_sign   (upd_sign),
+    .upd_step   (upd_step),
+    .coef_req   (coef_req),
+    .coef_write (coef_write),
+    .coef_addr  (coef_addr),
+    .coef_wdata (coef_wdata),
+    .coef_ack   (gold_coef_ack),
+    .coef_rdata (gold_coef_rdata),
+    .echo_est   (gold_echo_est),
+    .echo_valid (gold_echo_valid),
+    .sram0_men  (gold_men[0]),
+    .sram0_wen  (gold_wen[0]),
+    .sram0_ren  (gold_ren[0]),
+    .sram0_addr (gold_addr[5:0]),
+    .sram0_din  (gold_din[63:0]),
+    .sram0_bm   (gold_bm[63:0]),
+    .sram0_dout (gold_dout[63:0]),
+    .sram1_men  (gold_men[1]),
+    .sram1_wen  (gold_wen[1]),
+    .sram1_ren  (gold_ren[1]),
+    .sram1_addr (gold_addr[11:6]),
+    .sram1_din  (gold_din[127:64]),
+    .sram1_bm   (gold_bm[127:64]),
+    .sram1_dout (gold_dout[127:64]),
+    .sram2_men  (gold_men[2]),
+    .sram2_wen  (gold_wen[2]),
+    .sram2_ren  (gold_ren[2]),
+    .sram2_addr (gold_addr[17:12]),
+    .sram2_din  (gold_din[191:128]),
+    .sram2_bm   (gold_bm[191:128]),
+    .sram2_dout (gold_dout[191:128])
+  );
+
+  leg_gate u_gate (
+    `include "state_gate.vh"
+    .core_clk   (core_clk),
+    .core_rst_n (core_rst_n),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (8'd0),
+    .win_filter (win_filter),
+    .win_update (win_update),
+    .seq_slot   (seq_slot),
+    .seq_start  (seq_start),
+    .seq_phase  (seq_phase),
+    .upd_enable (upd_enable),
+    .upd_sign   (upd_sign),
+    .upd_step   (upd_step),
+    .coef_req   (coef_req),
+    .coef_write (coef_write),
+    .coef_addr  (coef_addr),
+    .coef_wdata (coef_wdata),
+    .coef_ack   (gate_coef_ack),
+    .coef_rdata (gate_coef_rdata),
+    .echo_est   (gate_echo_est),
+    .echo_valid (gate_echo_valid),
+    .sram0_men  (gate_men[0]),
+    .sram0_wen  (gate_wen[0]),
+    .sram0_ren  (gate_ren[0]),
+    .sram0_addr (gate_addr[5:0]),
+    .sram0_din  (gate_din[63:0]),
+    .sram0_bm   (gate_bm[63:0]),
+    .sram0_dout (gate_dout[63:0]),
+    .sram1_men  (gate_men[1]),
+    .sram1_wen  (gate_wen[1]),
+    .sram1_ren  (gate_ren[1]),
+    .sram1_addr (gate_addr[11:6]),
+    .sram1_din  (gate_din[127:64]),
+    .sram1_bm   (gate_bm[127:64]),
+    .sram1_dout (gate_dout[127:64]),
+    .sram2_men  (gate_men[2]),
+    .sram2_wen  (gate_wen[2]),
+    .sram2_ren  (gate_ren[2]),
+    .sram2_addr (gate_addr[17:12]),
+    .sram2_din  (gate_din[191:128]),
+    .sram2_bm   (gate_bm[191:128]),
+    .sram2_dout (gate_dout[191:128])
+  );
+
+  `include "state_equal.vh"
+
+  // Tie the output registers at the initial step
+  always @* begin
+    if ($initstate) begin
+      assume (gold_coef_ack == gate_coef_ack);
+      assume (gold_coef_rdata == gate_coef_rdata);
+      assume (gold_echo_est == gate_echo_est);
+      assume (gold_echo_valid == gate_echo_valid);
+    end
+  end
+
+  genvar s;
+  generate
+    for (s = 0; s < SRAMS; s = s + 1) begin : gen_sram
+      sram_pair u_pair (
+        .clk      (core_clk),
+        .gold_men (gold_men[s]),
+        .gold_wen (gold_wen[s]),
+        .gold_ren (gold_ren[s]),
+        .gold_addr(gold_addr[6*s+:6]),
+        .gold_din (gold_din[64*s+:64]),
+        .gold_bm  (gold_bm[64*s+:64]),
+        .gold_dout(gold_dout[64*s+:64]),
+        .gate_men (gate_men[s]),
+        .gate_wen (gate_wen[s]),
+        .gate_ren (gate_ren[s]),
+        .gate_addr(gate_addr[6*s+:6]),
+        .gate_din (gate_din[64*s+:64]),
+        .gate_bm  (gate_bm[64*s+:64]),
+        .gate_dout(gate_dout[64*s+:64])
+      );
+    end
+  endgenerate
+
+  // Start from a core reset of minimum length
+  reg [3:0] cycle = 4'd0;
+  reg [3:0] low_run = 4'd0;
+
+  always @(posedge core_clk) begin
+    if (cycle != 4'd15) begin
+      cycle <= cycle + 4'd1;
+    end
+    if (core_rst_n) begin
+      low_run <= 4'd0;
+    end else if (low_run != 4'd15) begin
+      low_run <= low_run + 4'd1;
+    end
+  end
+
+  always @* begin
+    if (cycle < 4'd8) begin
+      assume (!core_rst_n);
+    end
+    if (core_rst_n && low_run != 4'd0) begin
+      assume (low_run >= 4'd8);
+    end
+  end
+
+  // Delay the raw reset as the partition's synchronizer does
+  reg raw_q1;
+  reg raw_q2;
+  reg raw_q3;
+
+  always @(posedge core_clk) begin
+    raw_q1 <= core_rst_n;
+    raw_q2 <= raw_q1;
+    raw_q3 <= raw_q2;
+  end
+
+  // Let the top's synchronized reset lead or trail by one edge
+  // It follows the raw reset delayed by one, two or three edges and moves
+  // only toward the newest raw value.
+  reg top_rst_prev;
+
+  always @(posedge core_clk) begin
+    top_rst_prev <= top_rst_n;
+  end
+
+  always @* begin
+    assume (top_rst_n == raw_q1 || top_rst_n == raw_q2 || top_rst_n == raw_q3);
+    if (cycle != 4'd0 && top_rst_n != top_rst_prev) begin
+      assume (top_rst_n == raw_q1);
+    end
+  end
+
+  // Drive seq_slot as the top's parity register
+  reg slot;
+
+  always @(posedge core_clk) begin
+    if (!top_rst_n) begin
+      slot <= 1'b0;
+    end else begin
+      slot <= !slot;
+    end
+  end
+
+  always @* begin
+    assume (seq_slot == slot);
+  end
+
+  // Space starts on the read parity 16 edges apart
+  // Starts sampled with seq_slot at 1 stay free, since the partition must
+  // ignore them.
+  reg [4:0] since_start;
+
+  always @(posedge core_clk) begin
+    if (!raw_q2) begin
+      since_start <= 5'd16;
+    end else if (seq_start && !seq_slot) begin
+      since_start <= 5'd1;
+    end else if (since_start != 5'd16) begin
+      since_start <= since_start + 5'd1;
+    end
+  end
+
+  always @* begin
+    if (cycle == 4'd0) begin
+      assume (since_start == 5'd16);
+    end
+    if (seq_start && !seq_slot) begin
+      assume (since_start == 5'd16);
+    end
+    if (seq_start || coef_req) begin
+      assume (top_rst_prev);
+    end
+  end
+
+`ifdef STEP_WITH_START
+  // Change upd_step only with a start or a top reset
+  reg [3:0] step_prev;
+
+  always @(posedge core_clk) begin
+    step_prev <= upd_step;
+  end
+
+  always @* begin
+    if (cycle != 4'd0 && upd_step != step_prev) begin
+      assume ((seq_start && !seq_slot) || (!top_rst_prev && upd_step == 4'd0));
+    end
+  end
+`endif
+
+  // Hold back the next access until the acknowledge
+  reg busy;
+  reg reading;
+
+  always @(posedge core_clk) begin
+    if (!raw_q2) begin
+      busy <= 1'b0;
+    end else if (gold_coef_ack) begin
+      busy <= 1'b0;
+    end else if (coef_req) begin
+      busy <= 1'b1;
+    end
+    if (coef_req) begin
+      reading <= !coef_write;
+    end
+  end
+
+  always @* begin
+    if (cycle == 4'd0) begin
+      assume (!busy);
+    end
+    if (coef_req) begin
+      assume (!busy);
+    end
+  end
+
+  // Compare what the top takes from the partition
+  always @* begin
+    assert (gold_echo_valid == gate_echo_valid);
+    if (gold_echo_valid) begin
+      assert (gold_echo_est == gate_echo_est);
+    end
+    assert (gold_coef_ack == gate_coef_ack);
+    if (gold_coef_ack && reading) begin
+      assert (gold_coef_rdata == gate_coef_rdata);
+    end
+  end
+
+endmodule

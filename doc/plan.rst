@@ -295,6 +295,13 @@ synchronizer at least two register cycles before the register side samples
 the read data, so the bound leaves more than one cycle of margin in each
 direction.
 
+Each synchronizer's two stages are joined by a bare net. The placement,
+clock-tree, global-route and ECO stages mark the first stage's output net
+do-not-touch before they repair, so that no buffer or delay cell is put
+between the stages, and the floorplan check fails on a layout where one is.
+A hold-repair cell there would shorten the time that the first stage has to
+resolve by its own delay.
+
 A write that sets ``FREEZE`` is acknowledged only when the freeze is in effect.
 The core side holds that access open until the partition reports the end of
 its last adapting pass, or acknowledges at once when no adapting pass runs.

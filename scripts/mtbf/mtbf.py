@@ -37,7 +37,7 @@ EVENT_KINDS = {"data": ["data_rise", "data_fall"], "reset": ["reset_release"]}
 
 # Offsets past the balance point, in seconds
 SWEEP = numpy.logspace(-15, -10, 21)
-FIT_LIMIT = 1e-12
+FIT_LIMIT = 1e-13
 BISECT_WIDTH = 1e-19
 
 print_lock = threading.Lock()
@@ -110,7 +110,7 @@ class Simulator:
         deck_path.write_text(deck)
 
         # Run from the kit's ngspice directory, so that its .spiceinit is read in place
-        environment = dict(os.environ, PDK="ihp-sg13g2")
+        environment = dict(os.environ, PDK="ihp-sg13g2", OMP_NUM_THREADS="1")
         result = subprocess.run(
             ["ngspice", "-b", str(deck_path)],
             cwd=self.kit["ngspice_dir"],
@@ -186,8 +186,8 @@ def characterize(simulator, corner, event, load):
     if not tau > 0:
         raise Failure(f"{tag}: clock-to-Q does not rise as the offset shrinks")
     spread = float(numpy.max(numpy.abs(residual)))
-    if spread > 0.05 * tau:
-        raise Failure(f"{tag}: fit residual {spread * 1e12:.3f} ps exceeds 5% of tau")
+    if spread > 0.02 * tau:
+        raise Failure(f"{tag}: fit residual {spread * 1e12:.3f} ps exceeds 2% of tau")
 
     # Take the window where the fitted line meets the nominal delay, on both sides
     window = 2.0 * math.exp((intercept - nominal) / tau)

@@ -101,6 +101,7 @@ foreach inst [$block getInsts] {
     set delayed [odb::dbNet_create $block damaged_delay_net]
     $delay setLocation {*}[[$iterm getInst] getLocation]
     $delay setPlacementStatus PLACED
+    $net setDoNotTouch 0
     $iterm disconnect
     $iterm connect $delayed
     [$delay findITerm A] connect $net

@@ -7,7 +7,7 @@ FLAT_LEG_OUT ?= build/signoff/mythen_leg
 FLAT_TOP_OUT ?= build/signoff/mythen_ec
 FLAT_JOBS ?= 2
 
-.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad rebudget
+.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad rebudget mtbf
 
 # Time both levels flat from the sign-off runs' netlists and extracted parasitics
 flat-timing:
@@ -100,3 +100,8 @@ antenna-strict-bad:
 	  { cat $(ANTENNA_OUT)/antenna_clean.log; echo "antenna-strict-bad: the check failed a protected gate"; exit 1; }
 	@grep "PASS" $(ANTENNA_OUT)/antenna_clean.log
 	@echo "antenna-strict-bad: the check failed both bad gates and passed the protected one, as it must"
+
+# Characterize the synchronizer cell in ngspice and hold each synchronizer's MTBF to its target
+# The resolution times are the sign-off slacks listed in scripts/mtbf/synchronizers.csv.
+mtbf:
+	python3 scripts/mtbf/mtbf.py --out build/mtbf

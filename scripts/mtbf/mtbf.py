@@ -256,7 +256,7 @@ def main():
     parser.add_argument("--resolution", action="append", default=[], metavar="NAME=NS",
                         help="override one synchronizer's resolution time in ns")
     parser.add_argument("--target-years", type=float, default=1e4)
-    parser.add_argument("--out", default="/var/cache/mythen-mtbf")
+    parser.add_argument("--out", default="build/mtbf")
     parser.add_argument("--jobs", type=int, default=3)
     options = parser.parse_args()
     started = time.time()
@@ -266,9 +266,11 @@ def main():
     if shutil.which("ngspice") is None:
         raise Failure("ngspice not found")
     kit = kit_paths()
-    out = Path(options.out)
-    (out / "decks").mkdir(parents=True, exist_ok=True)
-    (out / "logs").mkdir(parents=True, exist_ok=True)
+    out = Path(options.out).resolve()
+    for folder, pattern in [("decks", "*.sp"), ("logs", "*.log")]:
+        (out / folder).mkdir(parents=True, exist_ok=True)
+        for stale in (out / folder).glob(pattern):
+            stale.unlink()
     version = subprocess.run(["ngspice", "-v"], capture_output=True, text=True).stdout
     say("mtbf: " + (re.search(r"ngspice-\S+", version) or re.search(r".*", version)).group(0) + f", kit {kit['ngspice_dir'].parent.parent}")
 

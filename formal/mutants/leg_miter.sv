@@ -2,6 +2,7 @@
 
 module sram_pair (
   input             clk,
+  input             check,
   input             gold_men,
   input             gold_wen,
   input             gold_ren,
@@ -62,10 +63,12 @@ module sram_pair (
   wire [63:0] gate_mask = gate_write ? gate_bm : 64'd0;
 
   always @* begin
-    assert (gold_mask == gate_mask);
-    assert ((gold_din & gold_mask) == (gate_din & gate_mask));
-    if (gold_mask != 64'd0) begin
-      assert (gold_addr == gate_addr);
+    if (check) begin
+      assert (gold_mask == gate_mask);
+      assert ((gold_din & gold_mask) == (gate_din & gate_mask));
+      if (gold_mask != 64'd0) begin
+        assert (gold_addr == gate_addr);
+      end
     end
   end
 
@@ -90,6 +93,13 @@ module leg_miter (
 );
 
   localparam SRAMS = 3;
+
+  // Compare from the end of the first reset
+  // Both copies and the arrays are compared once that reset has cleared the
+  // partition, from the eighth edge on.
+  reg [3:0] cycle = 4'd0;
+  reg [3:0] low_run = 4'd0;
+  wire      checking = cycle >= 4'd8;
 
   `include "state_wires.vh"
 
@@ -227,6 +237,7 @@ module leg_miter (
     for (s = 0; s < SRAMS; s = s + 1) begin : gen_sram
       sram_pair u_pair (
         .clk      (core_clk),
+        .check    (checking),
         .gold_men (gold_men[s]),
         .gold_wen (gold_wen[s]),
         .gold_ren (gold_ren[s]),
@@ -245,10 +256,7 @@ module leg_miter (
     end
   endgenerate
 
-  // Start from a core reset of minimum length
-  reg [3:0] cycle = 4'd0;
-  reg [3:0] low_run = 4'd0;
-
+  // Count edges and the length of the raw reset
   always @(posedge core_clk) begin
     if (cycle != 4'd15) begin
       cycle <= cycle + 4'd1;
@@ -360,10 +368,10 @@ module leg_miter (
   always @(posedge core_clk) begin
     if (!raw_q2) begin
       busy <= 1'b0;
-    end else if (gold_coef_ack) begin
-      busy <= 1'b0;
     end else if (coef_req) begin
       busy <= 1'b1;
+    end else if (gold_coef_ack) begin
+      busy <= 1'b0;
     end
     if (coef_req) begin
       reading <= !coef_write;
@@ -381,14 +389,67 @@ module leg_miter (
 
   // Compare what the top takes from the partition
   always @* begin
-    assert (gold_echo_valid == gate_echo_valid);
-    if (gold_echo_valid) begin
-      assert (gold_echo_est == gate_echo_est);
-    end
-    assert (gold_coef_ack == gate_coef_ack);
-    if (gold_coef_ack && reading) begin
-      assert (gold_coef_rdata == gate_coef_rdata);
+    if (checking) begin
+      assert (gold_echo_valid == gate_echo_valid);
+      if (gold_echo_valid) begin
+        assert (gold_echo_est == gate_echo_est);
+      end
+      assert (gold_coef_ack == gate_coef_ack);
+      if (gold_coef_ack && reading) begin
+        assert (gold_coef_rdata == gate_coef_rdata);
+      end
     end
   end
+
+
+`ifdef HELPERS
+  // Strengthen the induction
+  // Every register outside the lane datapath and the SRAM pin registers is
+  // equal in both copies. A lane register is equal wherever the stage of the
+  // sequencer says that it carries a pass read, and the captured pair is
+  // equal when a coefficient read completes.
+  wire aligned = 1'b1;
+  wire settled = cycle >= 4'd4;
+  wire [6:0] stage = gold_s_u_sequencer_stage_valid;
+  wire [5:0] access_pair = gold_s_u_coef_access_held_address[5:0] % 6'd6;
+  wire [1:0] access_sram = access_pair[2:1];
+  wire       access_read = !gold_s_u_coef_access_held_write;
+  wire [6:0] access_steps = {gold_coef_ack, gold_s_u_coef_access_outside,
+                             gold_s_u_coef_access_captured, gold_s_u_coef_access_performed,
+                             gold_s_u_coef_access_issued, gold_s_u_coef_access_pending,
+                             gold_s_coef_req_q};
+
+  `include "state_same.vh"
+
+  always @* begin
+    if (settled) begin
+      assert (gold_s_u_reset_sync_stage1 == raw_q1 && gold_s_u_reset_sync_stage2 == raw_q2);
+      if (stage[0]) begin
+        assert (gold_men == gate_men && gold_wen == gate_wen && gold_ren == gate_ren);
+        assert (gold_addr == gate_addr);
+      end
+      if (stage[1]) begin
+        assert (gold_dout == gate_dout);
+      end
+      if (gold_s_u_coef_access_issued && access_read) begin
+        assert (gold_men[access_sram] == gate_men[access_sram]);
+        assert (gold_wen[access_sram] == gate_wen[access_sram]);
+        assert (gold_ren[access_sram] == gate_ren[access_sram]);
+      end
+      if (gold_s_u_coef_access_performed && access_read) begin
+        assert (gold_dout[64*access_sram+:64] == gate_dout[64*access_sram+:64]);
+      end
+      if ((gold_s_u_coef_access_captured || gold_coef_ack) && !gold_s_u_coef_access_pending) begin
+        assert (reading == access_read);
+      end
+      assert ((access_steps & (access_steps - 7'd1)) == 7'd0);
+      if (access_steps != 7'd0) begin
+        assert (busy);
+      end
+    end
+  end
+
+  `include "lane_same.vh"
+`endif
 
 endmodule

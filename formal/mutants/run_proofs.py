@@ -5,6 +5,7 @@ import argparse
 import json
 import os
 import re
+import signal
 import subprocess
 import sys
 import time
@@ -13,7 +14,7 @@ from concurrent.futures import ThreadPoolExecutor
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 RTL = os.path.join(ROOT, "rtl")
-CACHE = os.environ.get("MYTHEN_FORMAL_CACHE", "/var/cache/mythen-formal")
+CACHE = os.environ.get("MYTHEN_FORMAL_CACHE", os.path.join(ROOT, "build", "formal"))
 
 LEG_FILES = [
     "mythen_pkg.sv",
@@ -34,62 +35,92 @@ PORT_FILES = [
     "ec_reg_bridge.sv",
 ]
 
-# Survivors and the negative control
-# Each entry names the level, the RTL file that the mutant copy replaces and
-# the .sby file. The control must be refuted; every survivor must be proved.
+# Lane and SRAM pin registers that may differ while no pass uses them
+LEG_DIFFERS = ["u_adder_tree.quads", "u_adder_tree.sum"]
+for lane in range(12):
+    LEG_DIFFERS += [f"gen_lane[{lane}].{name}" for name in
+                    ("coefficient", "u_multiplier.upper", "u_multiplier.lower",
+                     "u_multiplier.product", "wdata")]
+for sram in range(3):
+    LEG_DIFFERS += [f"gen_sram[{sram}].enable", f"gen_sram[{sram}].write"]
+
+# Survivors, one assumption and the negative control
+# Each entry names the level, the RTL file that the mutant copy replaces, the
+# .sby file and its task. The control must be refuted, every other check
+# proved.
 CHECKS = [
     {
         "name": "sign_tag",
+        "task": "kind",
         "title": "ec_sign_store.sv, tag bit 1 of entry 15 inverted at Q",
         "top": "ec_sign_store",
         "files": ["mythen_pkg.sv", "ec_sign_store.sv"],
         "replace": ("ec_sign_store.sv", "ec_sign_store_tag.sv"),
         "sby": "sign_store.sby",
+        "differs": ["tag"],
         "expect": "pass",
     },
     {
         "name": "leg_select",
+        "task": "scorr",
         "title": "mythen_leg.sv, SRAM 1 selected by every coefficient access",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("mythen_leg.sv", "mythen_leg_select.sv"),
         "sby": "leg.sby",
+        "differs": LEG_DIFFERS,
         "expect": "pass",
     },
     {
         "name": "leg_enable",
+        "task": "scorr",
         "title": "mythen_leg.sv, gen_sram[0].enable stuck at 1",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("mythen_leg.sv", "mythen_leg_enable.sv"),
         "sby": "leg.sby",
+        "differs": LEG_DIFFERS,
         "expect": "pass",
     },
     {
         "name": "reg_ack_low",
+        "task": "pdr",
         "title": "ec_reg_bridge.sv, clear of ack_low stuck at 0",
         "top": "ec_reg_bridge",
         "files": PORT_FILES,
         "replace": ("ec_reg_bridge.sv", "ec_reg_bridge_ack_low.sv"),
         "sby": "reg_port.sby",
+        "differs": ["ack_low"],
         "expect": "pass",
     },
     {
         "name": "seq_step",
+        "task": "scorr",
         "title": "leg_sequencer.sv, pass_step loaded on every edge but the start",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("leg_sequencer.sv", "leg_sequencer_step.sv"),
         "sby": "leg_step.sby",
+        "differs": LEG_DIFFERS,
+        "expect": "pass",
+    },
+    {
+        "name": "result_order",
+        "task": "pdr",
+        "title": "assumption of sign_tag: every result answers a pass of the same reset period",
+        "sby": "result_order.sby",
+        "property": True,
         "expect": "pass",
     },
     {
         "name": "control_done",
+        "task": "bmc",
         "title": "leg_sequencer.sv, estimate done after the first group (control)",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("leg_sequencer.sv", "leg_sequencer_done.sv"),
         "sby": "leg.sby",
+        "differs": LEG_DIFFERS,
         "expect": "fail",
     },
 ]
@@ -111,10 +142,6 @@ def side_script(check, side):
             files.append(os.path.join(RTL, name))
     if check["top"] == "mythen_leg":
         files.insert(0, os.path.join(HERE, "sram_macro.sv"))
-    if check["top"] == "ec_reg_bridge":
-        # Replace the two-stage synchronizer with its formal model
-        files = [f for f in files if not f.endswith("mythen_sync.sv")]
-        files.insert(0, os.path.join(HERE, "sync_model.sv"))
 
     module = {"mythen_leg": f"leg_{side}", "ec_sign_store": f"store_{side}",
               "ec_reg_bridge": f"bridge_{side}"}[check["top"]]
@@ -125,11 +152,6 @@ def side_script(check, side):
         "flatten",
         "opt_clean",
     ]
-    if check["top"] == "ec_reg_bridge":
-        lines.append(f"cd {check['top']}")
-        lines.append("expose -input u_ack_sync.choice")
-        lines.append("rename u_ack_sync.choice ack_choice")
-        lines.append("cd ..")
     lines.append(f"rename {check['top']} {module}")
     lines.append(f"design -stash {module}")
     return module, lines
@@ -178,38 +200,47 @@ def build(check, folder):
             continue
         if name in gate_ports and port["direction"] == "output":
             shared.append((name, len(port["bits"])))
-    wires, gold_map, gate_map, equal = [], [], [], []
-    for index, (name, width) in enumerate(shared):
-        wires.append(f"wire [{width - 1}:0] gold_state_{index};")
-        wires.append(f"wire [{width - 1}:0] gate_state_{index};")
-        gold_map.append(f".\\{name} (gold_state_{index}),")
-        gate_map.append(f".\\{name} (gate_state_{index}),")
-        equal.append(f"if ($initstate) assume (gold_state_{index} == gate_state_{index});")
+    wires, gold_map, gate_map, equal, same = [], [], [], [], []
+    for name, width in shared:
+        label = re.sub(r"[^A-Za-z0-9]+", "_", name).strip("_")
+        wires.append(f"wire [{width - 1}:0] gold_s_{label};")
+        wires.append(f"wire [{width - 1}:0] gate_s_{label};")
+        gold_map.append(f".\\{name} (gold_s_{label}),")
+        gate_map.append(f".\\{name} (gate_s_{label}),")
+        equal.append(f"if ($initstate) assume (gold_s_{label} == gate_s_{label});")
+        if name not in check.get("differs", []):
+            same.append(f"if (aligned) assert (gold_s_{label} == gate_s_{label});")
     for name, text in (("state_wires.vh", wires), ("state_gold.vh", gold_map),
                        ("state_gate.vh", gate_map),
-                       ("state_equal.vh", ["always @* begin"] + equal + ["end"])):
+                       ("state_equal.vh", ["always @* begin"] + equal + ["end"]),
+                       ("state_same.vh", ["always @* begin"] + same + ["end"])):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write("\n".join(text) + "\n")
     return len(shared)
 
 
 def prove(check, task, timeout):
-    folder = os.path.join(CACHE, check["name"])
+    folder = os.path.join(CACHE, check["name"], task)
     os.makedirs(folder, exist_ok=True)
     started = time.time()
-    registers = build(check, folder)
-    log(f"{check['name']}: built both copies, {registers} registers tied at the initial step")
+    if not check.get("property"):
+        registers = build(check, folder)
+        log(f"{check['name']}: built both copies, {registers} registers tied at the initial step")
 
-    workdir = os.path.join(folder, task)
+    workdir = os.path.join(folder, "sby")
     command = ["sby", "-f", "-d", workdir, os.path.join(HERE, check["sby"]), task]
-    env = dict(os.environ, MYTHEN_FORMAL_PARTS=folder, MYTHEN_FORMAL_SOURCE=HERE)
+    env = dict(os.environ, MYTHEN_FORMAL_PARTS=folder, MYTHEN_FORMAL_SOURCE=HERE, MYTHEN_FORMAL_RTL=RTL)
     log(f"{check['name']}: sby {check['sby']} {task}")
+    # Stop the whole run, solvers included, once it passes the time limit
+    process = subprocess.Popen(command, cwd=folder, stdout=subprocess.PIPE,
+                               stderr=subprocess.STDOUT, text=True, env=env,
+                               start_new_session=True)
     try:
-        result = subprocess.run(command, cwd=folder, capture_output=True, text=True,
-                                timeout=timeout + 120, env=env)
-        output = result.stdout
-    except subprocess.TimeoutExpired as expired:
-        output = expired.stdout.decode() if isinstance(expired.stdout, bytes) else (expired.stdout or "")
+        output, _ = process.communicate(timeout=timeout)
+    except subprocess.TimeoutExpired:
+        os.killpg(process.pid, signal.SIGTERM)
+        output, _ = process.communicate()
+        output += f"\nstopped after {timeout} s\n"
     with open(os.path.join(folder, f"{task}.log"), "w") as handle:
         handle.write(output)
     status = "UNKNOWN"
@@ -224,17 +255,17 @@ def prove(check, task, timeout):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", help="checks to run, all by default")
-    parser.add_argument("--task", default="pdr", help="sby task: pdr or kind")
+    parser.add_argument("--task", help="sby task for every check instead of its own")
     parser.add_argument("--jobs", type=int, default=3)
     parser.add_argument("--timeout", type=int, default=1800)
     arguments = parser.parse_args()
 
     checks = [c for c in CHECKS if not arguments.names or c["name"] in arguments.names]
     os.makedirs(CACHE, exist_ok=True)
-    log(f"running {len(checks)} checks, task {arguments.task}, {arguments.jobs} at a time")
+    log(f"running {len(checks)} checks, {arguments.jobs} at a time")
 
     with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        futures = {c["name"]: pool.submit(prove, c, arguments.task, arguments.timeout) for c in checks}
+        futures = {c["name"]: pool.submit(prove, c, arguments.task or c["task"], arguments.timeout) for c in checks}
         results = {}
         for check in checks:
             status, summary, elapsed = futures[check["name"]].result()
@@ -247,14 +278,17 @@ def main():
     print()
     for check in checks:
         status = results[check["name"]]
-        if check["expect"] == "pass":
+        if (arguments.task or check["task"]).startswith("bmc"):
+            verdict = {"PASS": "bounded", "FAIL": "refuted"}.get(status, "undecided")
+            good = status == ("PASS" if check["expect"] == "pass" else "FAIL")
+        elif check["expect"] == "pass":
             verdict = {"PASS": "proved", "FAIL": "refuted"}.get(status, "undecided")
             good = status == "PASS"
         else:
-            verdict = {"PASS": "not refuted", "FAIL": "refuted"}.get(status, "undecided")
+            verdict = {"PASS": "proved equal", "FAIL": "refuted"}.get(status, "undecided")
             good = status == "FAIL"
         failures += 0 if good else 1
-        print(f"{check['name']:<14} {verdict:<12} {check['title']}")
+        print(f"{check['name']:<14} {arguments.task or check['task']:<6} {verdict:<12} {check['title']}")
     return 1 if failures else 0
 
 

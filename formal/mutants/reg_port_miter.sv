@@ -1,0 +1,342 @@
+// Register port miter
+
+module reg_port_miter (
+  input          core_clk,
+  input          reg_clk,
+  input          core_rst_n,
+  input          reg_rst_n,
+  input          test_mode,
+  input          reg_req,
+  input          reg_write,
+  input  [11:0]  reg_addr,
+  input  [31:0]  reg_wdata,
+  input  [15:0]  dropped,
+  input  [127:0] ctrl_word,
+  input  [127:0] step_word,
+  input  [127:0] status_word,
+  input  [3:0]   frozen,
+  input  [3:0]   coef_ack,
+  input  [127:0] coef_rdata,
+  input          ack_pick,
+  input          request_pick
+);
+
+  `include "state_wires.vh"
+
+  wire        gold_reg_ack;
+  wire [31:0] gold_reg_rdata;
+  wire        gold_request;
+  wire        gold_request_tag;
+  wire        gold_write;
+  wire [11:0] gold_addr;
+  wire [31:0] gold_wdata;
+  wire        gate_reg_ack;
+  wire [31:0] gate_reg_rdata;
+  wire        gate_request;
+  wire        gate_request_tag;
+  wire        gate_write;
+  wire [11:0] gate_addr;
+  wire [31:0] gate_wdata;
+
+  wire        core_reset_n;
+  wire        ack;
+  wire        ack_in;
+  wire        request_in;
+  wire        ack_tag;
+  wire [31:0] rdata;
+
+  // Count global steps from the start
+  reg [3:0] step = 4'd0;
+  wire      aligned = 1'b1;
+
+  always @($global_clock) begin
+    if (step != 4'd15) begin
+      step <= step + 4'd1;
+    end
+  end
+
+  // Both register sides on the same inputs
+  // The acknowledge reaches both through one model of a metastable first
+  // stage, ack_in below, so that it settles alike in both copies. The
+  // request reaches the core through the same model.
+  bridge_gold u_gold (
+    `include "state_gold.vh"
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .test_mode  (test_mode),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (gold_reg_ack),
+    .reg_rdata  (gold_reg_rdata),
+    .request    (gold_request),
+    .request_tag(gold_request_tag),
+    .write      (gold_write),
+    .addr       (gold_addr),
+    .wdata      (gold_wdata),
+    .ack        (ack_in),
+    .ack_tag    (ack_tag),
+    .rdata      (rdata)
+  );
+
+  bridge_gate u_gate (
+    `include "state_gate.vh"
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .test_mode  (test_mode),
+    .reg_req    (reg_req),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_ack    (gate_reg_ack),
+    .reg_rdata  (gate_reg_rdata),
+    .request    (gate_request),
+    .request_tag(gate_request_tag),
+    .write      (gate_write),
+    .addr       (gate_addr),
+    .wdata      (gate_wdata),
+    .ack        (ack_in),
+    .ack_tag    (ack_tag),
+    .rdata      (rdata)
+  );
+
+  `include "state_equal.vh"
+
+  always @* begin
+    if ($initstate) begin
+      assume (gold_reg_ack == gate_reg_ack);
+      assume (gold_reg_rdata == gate_reg_rdata);
+      assume (gold_request == gate_request);
+      assume (gold_request_tag == gate_request_tag);
+      assume (gold_write == gate_write);
+      assume (gold_addr == gate_addr);
+      assume (gold_wdata == gate_wdata);
+    end
+  end
+
+  // One core side, driven by the original's request
+  // Sharing it is sound because the assertions below hold the mutant's
+  // request outputs equal to the original's.
+  mythen_sync u_core_reset_sync (
+    .clk(core_clk),
+    .d  (core_rst_n),
+    .q  (core_reset_n)
+  );
+
+  ec_reg_core u_core (
+    .clk          (core_clk),
+    .rst_n        (core_reset_n),
+    .request      (request_in),
+    .request_tag  (gold_request_tag),
+    .write        (gold_write),
+    .addr         (gold_addr),
+    .wdata        (gold_wdata),
+    .ack          (ack),
+    .ack_tag      (ack_tag),
+    .rdata        (rdata),
+    .dropped      (dropped),
+    .dropped_clear(),
+    .ctrl_word    (ctrl_word),
+    .step_word    (step_word),
+    .status_word  (status_word),
+    .frozen       (frozen),
+    .ctrl_write   (),
+    .step_write   (),
+    .status_write (),
+    .refuse       (),
+    .write_data   (),
+    .coef_req     (),
+    .coef_write   (),
+    .coef_addr    (),
+    .coef_wdata   (),
+    .coef_ack     (coef_ack),
+    .coef_rdata   (coef_rdata)
+  );
+
+  // Track the clocks from one global step to the next
+  reg core_clk_prev;
+  reg reg_clk_prev;
+  reg core_rst_prev;
+  reg reg_rst_prev;
+  reg req_prev;
+  reg write_prev;
+  reg [11:0] addr_prev;
+  reg [31:0] wdata_prev;
+  reg ack_prev;
+  reg test_mode_prev;
+
+  always @($global_clock) begin
+    core_clk_prev <= core_clk;
+    reg_clk_prev <= reg_clk;
+    core_rst_prev <= core_rst_n;
+    reg_rst_prev <= reg_rst_n;
+    req_prev <= reg_req;
+    write_prev <= reg_write;
+    addr_prev <= reg_addr;
+    wdata_prev <= reg_wdata;
+    ack_prev <= gold_reg_ack;
+    test_mode_prev <= test_mode;
+  end
+
+  wire core_rise = !core_clk_prev && core_clk;
+  wire reg_rise = !reg_clk_prev && reg_clk;
+
+  // Let a change just before a clock edge be taken one edge late
+  // A register samples the value of the step before its edge, so a change
+  // in that step may resolve to the old or the new value.
+  reg ack_last;
+  reg request_last;
+
+  always @($global_clock) begin
+    ack_last <= ack;
+    request_last <= gold_request;
+  end
+
+  assign ack_in = ack_pick ? ack : ack_last;
+  assign request_in = request_pick ? gold_request : request_last;
+
+  // Give every reg_clk cycle at least two core_clk edges
+  // 20 ns against 7.27 ns leaves two or three core edges in every register
+  // cycle. Slower register clocks are allowed as well.
+  reg [1:0] core_edges;
+
+  always @($global_clock) begin
+    if (reg_rise) begin
+      core_edges <= 2'd0;
+    end else if (core_rise && core_edges != 2'd3) begin
+      core_edges <= core_edges + 2'd1;
+    end
+  end
+
+  // Start with both clocks low, so that no register samples the
+  // free values that the model keeps from before the first step
+  always @* begin
+    if (step == 4'd0) begin
+      assume (core_edges == 2'd3);
+      assume (!core_clk && !reg_clk);
+    end
+    if (reg_rise) begin
+      assume (core_edges + {1'b0, core_rise} >= 2'd2);
+    end
+  end
+
+  // Hold each reset for its minimum length
+  reg [3:0] core_low;
+  reg [2:0] reg_low;
+
+  always @($global_clock) begin
+    if (core_rst_n) begin
+      core_low <= 4'd0;
+    end else if (core_rise && core_low != 4'd15) begin
+      core_low <= core_low + 4'd1;
+    end
+    if (reg_rst_n) begin
+      reg_low <= 3'd0;
+    end else if (reg_rise && reg_low != 3'd7) begin
+      reg_low <= reg_low + 3'd1;
+    end
+  end
+
+  always @* begin
+    if (step == 4'd0) begin
+      assume (!core_rst_n && !reg_rst_n && core_low == 4'd0 && reg_low == 3'd0);
+    end
+    if (core_rst_n && !core_rst_prev && step != 4'd0) begin
+      assume (core_low >= 4'd8);
+    end
+    if (reg_rst_n && !reg_rst_prev && step != 4'd0) begin
+      assume (reg_low >= 3'd4);
+    end
+  end
+
+  // Keep test_mode at one value
+  always @* begin
+    if (step != 4'd0) begin
+      assume (test_mode == test_mode_prev);
+    end
+`ifdef FUNCTIONAL_MODE
+    assume (!test_mode);
+`endif
+  end
+
+`ifdef CLEAN_START
+  // Release neither reset before both have run their minimum length
+  // This removes power-up values from the start, as a reset in operation.
+  reg settled;
+
+  always @($global_clock) begin
+    if (step == 4'd0) begin
+      settled <= 1'b0;
+    end else if (core_low >= 4'd8 && reg_low >= 3'd4) begin
+      settled <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (step == 4'd0 || !settled) begin
+      assume (!core_rst_n && !reg_rst_n);
+    end
+  end
+`endif
+
+  // Drive the request on reg_clk edges only
+  always @* begin
+    if (step != 4'd0 && !reg_rise) begin
+      assume (reg_req == req_prev);
+      assume (reg_write == write_prev);
+      assume (reg_addr == addr_prev);
+      assume (reg_wdata == wdata_prev);
+    end
+  end
+
+  // Follow the four-phase handshake
+  // A request rises only once the acknowledge is low. It stays up with its
+  // fields until the acknowledge rises, unless a reset comes in between.
+  reg answered;
+  reg reset_seen;
+
+  always @($global_clock) begin
+    if (reg_req && !req_prev) begin
+      answered <= 1'b0;
+      reset_seen <= 1'b0;
+    end else begin
+      if (gold_reg_ack) begin
+        answered <= 1'b1;
+      end
+      if (!core_rst_n || !reg_rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+  end
+
+  always @* begin
+    if (step != 4'd0 && reg_req && !req_prev) begin
+      assume (!ack_prev);
+    end
+    if (step != 4'd0 && req_prev && !answered && !reset_seen) begin
+      assume (reg_req);
+    end
+    if (step != 4'd0 && req_prev && reg_req && !answered) begin
+      assume (reg_write == write_prev);
+      assume (reg_addr == addr_prev);
+      assume (reg_wdata == wdata_prev);
+    end
+  end
+
+  // Compare the register port and the request to the core
+  `include "state_same.vh"
+
+  always @* begin
+    assert (gold_reg_ack == gate_reg_ack);
+    if (gold_reg_ack) begin
+      assert (gold_reg_rdata == gate_reg_rdata);
+    end
+    assert (gold_request == gate_request);
+    assert (gold_request_tag == gate_request_tag);
+    assert (gold_write == gate_write);
+    assert (gold_addr == gate_addr);
+    assert (gold_wdata == gate_wdata);
+  end
+
+endmodule

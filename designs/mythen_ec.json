@@ -64,7 +64,8 @@
       "+test=taps +seed=8",
       "+test=freeze +seed=9",
       "+test=adapt +seed=10",
-      "+test=test_mode +seed=11"
+      "+test=test_mode +seed=11",
+      "+test=stale_ack +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

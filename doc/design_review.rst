@@ -8,13 +8,14 @@ the fix, or the reason for none, and the testbench run or flow check that
 tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
-argument. ``designs/mythen_ec.json`` lists eleven runs (``min_resets`` with
-two seeds). In build E2, a ``make signoff`` at commit b2115b9
-(runs/route4.rst), the sign-off run of each level passed its ``bench`` check,
-which runs all eleven on the RTL at 12 lanes, and its ``gatesim`` check, which
-runs the bench on the synthesized and the routed netlists. No RTL or bench
-file has changed since that commit. ``make bench-lanes16`` runs the same
-eleven at 16 lanes within ``make ci``, which passed at commit e8df50e.
+argument. ``designs/mythen_ec.json`` lists twelve runs (``min_resets`` with
+two seeds). In build U, a ``make signoff`` at commit 7f17ba7
+(runs/signoff7.rst), the sign-off run of each level passed its ``bench``
+check, which ran the first eleven on the RTL at 12 lanes, and its ``gatesim``
+check, which runs the bench on the synthesized and the routed netlists. The
+``stale_ack`` run and the fix of F-3 came after it, and have run on the RTL
+only. ``make bench-lanes16`` runs the same runs at 16 lanes within
+``make ci``.
 
 Review of the plan
 ------------------
@@ -198,3 +199,19 @@ Faults found in the flow
        the fix, and in build E2 the sign-off ``grid`` check, which holds every
        supply pin to a supply net, passed at both levels
        (runs/route4.rst).
+   * - F-3 After a core reset, a short acknowledge of an access that the core
+       repeated can still be crossing into ``reg_clk`` when the core answers
+       the next request. The register side read the tag unsynchronized, so
+       it already showed the next request's tag, and ``reg_ack`` rose on the
+       old acknowledge, fell with the request high and rose again.
+     - high
+     - The tag crosses through its own synchronizer beside the acknowledge's
+       (``u_ack_tag_sync`` in ``ec_reg_bridge``), so an acknowledge is matched
+       with the tag of the same sample. The core changes the tag only as it
+       raises the acknowledge, so a mismatch at that edge only delays
+       ``reg_ack`` by a cycle.
+     - Bench run ``stale_ack`` sweeps the core reset's release and the core
+       phase over 108 sequences. It failed on the RTL before the fix and
+       passes after it (runs/stale_ack.rst). The fault was found from a
+       formal counterexample to the written argument for a mutant survivor
+       (runs/mutant_proofs.rst). No layout with the fix has been signed off.

@@ -288,6 +288,13 @@ on the first edge of the reset and then collects low samples of ``reg_req``
 while the reset lasts. A request that was low during the reset and rises in
 the first cycle after the release is therefore passed on at once.
 
+The core changes the returned tag only on the edge that raises its
+acknowledge, but a short acknowledge of an access repeated after a core
+reset can still be crossing when the core answers the next request. The
+register side therefore takes the tag through its own ``mythen_sync`` beside
+the acknowledge's and matches an acknowledge only with the tag of the same
+sample.
+
 Every path between the two clocks is bounded by ``set_max_delay`` of one core
 period in both directions. The request synchronizer adds at least two core
 cycles before the core samples the held fields, and the acknowledge

@@ -27,6 +27,7 @@ module ec_reg_bridge (
   logic armed;
   logic request_next;
   logic ack_sync;
+  logic ack_tag_sync;
   logic ack_low;
   logic ack_match;
 
@@ -81,6 +82,17 @@ module ec_reg_bridge (
     .q  (ack_sync)
   );
 
+  // Synchronize the tag beside the acknowledge
+  // The core changes its tag only as it raises the acknowledge. A short
+  // acknowledge of an access repeated after a core reset can still be in
+  // u_ack_sync when the core answers the next request, so the tag is read
+  // from the same register-clock sample as the acknowledge.
+  mythen_sync u_ack_tag_sync (
+    .clk(reg_clk),
+    .d  (ack_tag),
+    .q  (ack_tag_sync)
+  );
+
   // Accept only a new acknowledge for the request that is up now
   // After a core reset the core can repeat an access whose request is
   // already falling. The tag and the low acknowledge seen since the request
@@ -95,7 +107,7 @@ module ec_reg_bridge (
     end
   end
 
-  assign ack_match = ack_sync && request && ack_low && (ack_tag == request_tag);
+  assign ack_match = ack_sync && request && ack_low && (ack_tag_sync == request_tag);
 
   // Hold reg_ack until the core lowers its acknowledge
   always_ff @(posedge reg_clk or negedge rst_n) begin

@@ -102,11 +102,17 @@ modes = ["func"]
 reason = "request fields are held while the request is high and copied once the synchronized request is seen"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["ack_tag"]
+modes = ["func"]
+reason = "acknowledge tag from the core into reg_clk, synchronized beside the acknowledge, since a short acknowledge can still be crossing when the core answers the next request"
+
+[[crossing]]
 scheme = "qualified"
-from = ["rdata", "ack_tag"]
+from = ["rdata"]
 gated_by = ["u_reg_bridge.u_ack_sync*"]
 modes = ["func"]
-reason = "read data and tag are held while the acknowledge is high and captured once the synchronized acknowledge is seen"
+reason = "read data are held while the acknowledge is high and captured once the synchronized acknowledge is seen with the tag of the request"
 
 [[allow]]
 what = "latch"

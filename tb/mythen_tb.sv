@@ -138,10 +138,14 @@ module mythen_tb;
 
   logic request_seen;
   realtime strobe_time;
+  realtime core_rise_time;
   realtime reg_rise_time;
   realtime ack_rise_time;
 
-  always @(posedge core_clk) core_edge++;
+  always @(posedge core_clk) begin
+    core_edge++;
+    core_rise_time = $realtime;
+  end
 
   // The host changes reg_req on falling edges, so the rising edge sees what the design sees
   always @(posedge reg_clk) begin
@@ -1127,6 +1131,102 @@ module mythen_tb;
     read_pairs(1, 6, 32);
   endtask
 
+  // Stale acknowledge after a core reset
+
+  localparam int STALE_PHASES = 4;
+  localparam int STALE_HOLD = 3;
+
+  // Read ID as B and addr as C, with B's acknowledge still crossing as C rises
+  // B is raised in a core reset of minimum length, answered by the core while
+  // still requested and dropped before its acknowledge reaches reg_ack. C
+  // carries the other tag, and the core answers C while B's acknowledge is still
+  // in the register-side synchronizer, so only the low acknowledge seen since C
+  // rose keeps B's acknowledge from answering C. C is held past its
+  // acknowledge, which must stay high until C falls.
+  task automatic stale_ack_sequence(int phase_index, real lead, logic [11:0] addr);
+    realtime start_time;
+    realtime fall_time;
+    realtime release_time;
+    real phase;
+    real phase_step;
+    int ahead;
+    logic [31:0] rdata;
+    bit done;
+
+    // Find the falling reg_clk edge that puts B's fall at the core phase asked for
+    ahead = int'($ceil((8 * core_period + lead) / reg_period));
+    phase_step = core_period / STALE_PHASES;
+    do begin
+      @(negedge reg_clk);
+      fall_time = $realtime + (ahead + 0.5) * reg_period;
+      phase = fall_time - core_rise_time;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (reg_ack !== 1'b0 || phase < phase_index * phase_step || phase >= (phase_index + 1) * phase_step);
+    start_time = $realtime;
+    release_time = fall_time - lead;
+
+    fork
+      // Release the core reset lead ns before B falls
+      begin
+        #(release_time - 8 * core_period - start_time);
+        assert_core_reset();
+        #(8 * core_period);
+        release_core_reset();
+      end
+
+      // Drop B two cycles after raising it, then raise C at once
+      begin
+        repeat (ahead - 2) @(negedge reg_clk);
+        drive_request(0, ADDR_ID, 0);
+        repeat (2) @(negedge reg_clk);
+        reg_req = 0;
+        @(negedge reg_clk);
+        if (reg_ack !== 1'b0) wait_ack_low();
+        drive_request(0, addr, 0);
+        wait_ack(rdata, done);
+
+        // Hold C and check that its acknowledge stays up
+        for (int n = 0; n < STALE_HOLD && done; n++) begin
+          @(negedge reg_clk);
+          if (reg_ack !== 1'b1) begin
+            fail($sformatf("stale acknowledge: reg_ack fell %0d cycles after it rose, with the read of %03h still requested (core reset released %0.2f ns before B fell, core phase %0.2f ns)",
+                           n + 1, addr, lead, phase));
+            break;
+          end
+        end
+        reg_req = 0;
+        scramble_fields();
+        wait_ack_low();
+      end
+    join
+
+    // Check that C returned its own data
+    if (!done) fail($sformatf("stale acknowledge: no reg_ack for the read of %03h", addr));
+    else check_read_value(addr, rdata);
+  endtask
+
+  task automatic test_stale_ack();
+    int count;
+
+    start_resets(1);
+    check_reset_registers();
+
+    // Sweep the core phase at B's fall and the release of the core reset
+    // Release the reset four to six and a half core cycles before B falls, so
+    // that the core answers B while B is still requested.
+    count = 0;
+    for (int p = 0; p < STALE_PHASES; p++) begin
+      $display("stale acknowledge: B falls %0.2f to %0.2f ns after a core edge",
+               p * core_period / STALE_PHASES, (p + 1) * core_period / STALE_PHASES);
+      for (int k = 0; k <= 26; k++) begin
+        stale_ack_sequence(p, k * core_period / 4.0, (k % 2) ? step_address(k % LEGS) : ctrl_address(k % LEGS));
+        count++;
+      end
+    end
+    $display("stale acknowledge: %0d sequences", count);
+    check_reset_registers();
+  endtask
+
   // Minimum reset lengths from a random start
 
   task automatic cut_transfer_both(int c);
@@ -1849,6 +1949,7 @@ module mythen_tb;
       "freeze": test_freeze();
       "adapt": test_adapt();
       "test_mode": test_test_mode();
+      "stale_ack": test_stale_ack();
       default: fail({"unknown test ", test_name});
     endcase
 

@@ -296,6 +296,15 @@ run did not reach that figure.
      - 59 (leg), 4 (top)
      - 0
      - 317,181 (leg), 301,156 (top)
+   * - ``signoff7.rst``, build U (clean), both levels, partition handed off from its ECO
+     - 7f17ba7
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
+     - +0.283 (leg), +0.520 (top), extracted
+     - 0
+     - +0.032 (leg), +0.065 (top)
+     - 52 (leg), 2 (top)
+     - 0
+     - 317,411 (leg), 301,154 (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
@@ -303,7 +312,10 @@ cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
 strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
 ``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, ``signoff6.rst`` builds S, R2 and T and the
-top route's slow patch, and
+top route's slow patch, ``signoff7.rst`` build U with bare synchronizer nets,
+``synchronizer.rst`` the synchronizers' MTBF, ``mutant_proofs.rst`` the
+formal checks of the mutant survivors, ``stale_ack.rst`` fault F-3 and its
+fix, and
 ``repeat.rst`` where the builds stopped repeating and how they were made to
 repeat. ``rebudget.rst`` moves the partition's port budgets once.
 ``flat_timing.rst`` (flat timing of the placed and first routed levels),

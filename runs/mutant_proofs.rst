@@ -161,6 +161,15 @@ core is in reset again.
 Runs from a power-up state, in test mode, and from a start where both
 resets had run their full length all showed the same (BMC steps 20 to 44).
 
+The miter's clocks are looser than the specification's. In the traces a
+register cycle lasts 1.5 to 2 core cycles, and with the specified 20 ns
+against 7.27 ns the core drops A's acknowledge before C can rise, so this
+sequence cannot occur. A second sequence, found with a copy of the miter
+limited to 2 to 3 core edges per register cycle (not kept), led to the bench
+run ``stale_ack``, which shows the mutant at the specified clocks and also
+showed a fault of the original bridge (runs/stale_ack.rst). The harness was
+not rerun on the fixed bridge.
+
 The partition mutants
 ---------------------
 

@@ -229,6 +229,17 @@ them, and no other formal check was made.
   is not kept as a run, since the ``reg_reset``, ``handshake`` and
   ``min_resets`` runs cover the same cases.
 
+  This argument does not hold. A formal check (runs/mutant_proofs.rst)
+  found a sequence, with register cycles of 1.5 to 2 core cycles, in which
+  the core misses a fall and the mutant raises ``reg_ack`` for a request
+  that the core never executed. At the specified clocks the bench run
+  ``stale_ack`` then showed the mutant, and also a fault of the original
+  RTL with the same symptom (fault F-3 of doc/design_review.rst,
+  runs/stale_ack.rst). With the fix, which synchronizes ``ack_tag``, the
+  mutant survives the ``--only`` run of the top again (control figure 18 of
+  20). No run shows it on the fixed RTL at the specified clocks, and none
+  has shown that it cannot be seen there.
+
 ``leg_sequencer.sv``, ``pass_step`` loaded on every edge except the one after a start.
   The top loads ``upd_step`` only on the edge that also raises ``seq_start``,
   or clears it at a core reset. The mutant takes a new step at T+2 instead

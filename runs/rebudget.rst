@@ -276,7 +276,8 @@ timing had passed, as the partition's path from the pin is short. The shift
 budget is now 28.29 ns in ``constraints/mythen_leg/shift.sdc``, with its own
 ``[[timing.port]]`` entry. With these files copied into the clone of build S,
 ``signoff run signoff/mythen_leg.toml --only timing`` passed all eight timing
-checks (SIGNOFF PARTIAL, as only timing ran). The other shift budgets in the
+checks (SIGNOFF PARTIAL, as only timing ran), and so did the same run on
+the clone of build U (runs/signoff7.rst). The other shift budgets in the
 same run moved by less than 0.62 ns and were left as they are.
 
 Not checked

@@ -251,6 +251,25 @@ short harness that is not kept. The one without the ``qend`` measurement
 stopped on the missing measurement, and the one with an unknown model
 section stopped on ngspice's exit status of 1.
 
+Build U
+-------
+
+In build U (runs/signoff7.rst) the stage-to-stage nets carry no repair cell.
+``scripts/mtbf/synchronizers.csv`` now holds its slow-corner slacks, read
+with OpenSTA on the routed top and partition as above. ``make mtbf`` with
+two ngspice processes took 5 minutes 34 seconds and printed::
+
+    u_reg_core.u_request_sync                  core_clk   6.361   25.000    1.65e+13      1.10e+36  PASS
+    u_reset_sync                               core_clk   6.355   17.188    2.27e+13      1.44e+36  PASS
+    u_reg_bridge.u_ack_sync                    reg_clk   19.080   25.000    6.76e+65     6.43e+133  PASS
+    u_reg_bridge.u_reset_sync                  reg_clk   19.062    6.250    6.65e+66     8.19e+134  PASS
+    mythen_leg u_reset_sync                    core_clk   6.364   17.188    2.47e+13      1.69e+36  PASS
+    mtbf: PASS
+
+The synchronizer that commit a6bca87 adds for the acknowledge tag
+(``u_reg_bridge.u_ack_tag_sync``) is not in the table, since no layout with
+it has been built.
+
 What was not checked
 --------------------
 
@@ -262,6 +281,5 @@ What was not checked
 * The window on the side where the old value is kept was not simulated. T0
   assumes it equals the measured side.
 * The stimulus ramps are ideal, not the extracted clock and data slews.
-* The top's resolution times were not recomputed on a build without the
-  request synchronizer's delay cell. The 6.35 ns figure is the reset
-  synchronizer's slack on build R.
+* The tables above the section on build U use build R's slacks, where the
+  request synchronizer still had its delay cells.

@@ -12,8 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build R in runs/route5.rst (equal
-byte for byte to build S's),
+The picture is the routed top level of build U in runs/signoff7.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the
@@ -27,30 +26,38 @@ port budgets.
 
 ## Status
 
-`make signoff` **passes as a whole** in build S of runs/signoff6.rst, started
-from an empty build folder in a fresh clone at commit 2ea6c61: **SIGNOFF
+`make signoff` **passes as a whole** in build U of runs/signoff7.rst, started
+from an empty build folder in a fresh clone at commit 7f17ba7: **SIGNOFF
 PASS** for the partition `mythen_leg` (28 checks) and the top `mythen_ec`
 (30 checks, DRC with the kit's extra rules included), and every project
 check in the same run: flat timing in all four contexts, the IR sum, the
 scan and reset simulations of both levels, the top's views, the floorplan
 checks and the strict antenna deck on both GDS files. signoff/pending is
-empty. Build S's routed databases are equal byte for byte to those of build
-R (runs/route5.rst, commit a1bd9fa), whose `make signoff` had failed only on
-a fault in the project's floorplan check, repaired at 2ea6c61. The partition
-carries its final port budgets, moved once from flat timing of build E2
-(runs/rebudget.rst). The figures below come from build S unless their row
-names another run; runs/signoff.csv and the layout pictures come from build
-R, equal to S. Commit a18dee7 after it adds an optional ECO hand-off
-(`final(source)`, default `5_route` at both levels, which rewrote the
-partition's `6_final.odb` byte for byte) and records; with the partition
-handed off from its ECO, build T also passed `make signoff` (runs/signoff6.rst).
+empty. Build U is the first clean build in which each synchronizer's two
+stages are joined by a bare net and the partition is handed off from its
+timing ECO. The figures below come from build U unless their row names
+another run.
+
+**Changes after build U, not yet through layout.** Commit a6bca87 changes
+the RTL once since the freeze, for a failing bench run. Bench run
+`stale_ack` showed that `reg_ack` could rise early on a stale acknowledge
+after a core reset (fault F-3 of doc/design_review.rst, runs/stale_ack.rst).
+The register bridge now synchronizes the acknowledge tag beside the
+acknowledge, which adds one two-flop synchronizer to the top. At that commit
+`signoff run --only lock,design,bench,coverage,mutants` passed at the top,
+and the bench passed at 16 lanes, but no layout has been built and signed
+off with the fix. Commit 0cd2c2c also moved the partition's shift-mode
+budget of `core_rst_n` from 16 to 28.29 ns (runs/rebudget.rst), checked by
+the partition's timing checks alone. The next clean `make signoff` is owed
+for both.
 
 Two clean builds of one commit in different folders give the same databases
 byte for byte (builds F and G, runs/repeat.rst), since every OpenROAD stage
 runs at a fixed path with a fixed environment and the repairing stages run
 on one thread.
 
-**RTL freeze.** The RTL is frozen at commit d867194, its last RTL change. The
+**RTL freeze.** The RTL was frozen at commit d867194. It has changed once
+since, at commit a6bca87, for the failing bench run `stale_ack`. The
 outline that 53% placed utilization in the partition gives, derived in
 `doc/plan.rst` under "Outline at RTL freeze":
 
@@ -64,80 +71,72 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build S |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build U |
 | Strobe to cleaned sample | 32 cycles | 29 | same |
-| Cells, four partitions and top | about 88,000 | 88,777 synthesized (4 x 19,104 + 12,361) | both sign-off runs of build S |
-| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | `--only` runs of runs/mutants.rst; survivors there |
-| Mutants, control | 14 of 20 | 18 of 20 | same |
+| Cells, four partitions and top | about 88,000 | 88,777 synthesized (4 x 19,104 + 12,361) | both sign-off runs of build U |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | sign-off runs of build U; survivors in runs/mutants.rst |
+| Mutants, control | 14 of 20 | 18 of 20 (20 of 20 in the partition's run) | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
-| Partition setup, slow corner, extracted | slack 0 | +0.278 ns | partition sign-off run, build S |
-| Partition hold, fast corner, extracted | slack 0 | +0.030 ns (func and shift) | same |
-| Partition clock slew, typical corner | 150 ps | 72 ps worst | same |
+| Partition setup, slow corner, extracted | slack 0 | +0.283 ns | partition sign-off run, build U |
+| Partition hold, fast corner, extracted | slack 0 | +0.048 ns func, +0.032 ns shift | same |
+| Partition clock slew, typical corner | 150 ps | 70 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 21.08 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build S |
-| Partition global-route overflow | 0 | 59 cells, over the SRAM pair | same |
-| Top setup, slow corner, extracted | slack 0 | +0.703 ns | top sign-off run, build S |
-| Top hold, fast corner, extracted | slack 0 | +0.070 ns (shift; +0.084 ns func) | same |
+| Partition power, typical corner, workload | - | 21.10 mW | same |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build U |
+| Partition global-route overflow | 0 | 52 cells, over the SRAM pair | same |
+| Top setup, slow corner, extracted | slack 0 | +0.520 ns | top sign-off run, build U |
+| Top hold, fast corner, extracted | slack 0 | +0.065 ns (shift; +0.071 ns func) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 97.88 mW | same |
+| Top power, typical corner, workload | - | 97.98 mW | same |
 | Top DRC | no marker | 0 markers | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` in `make signoff`, build S |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.479 ns (func, slow), hold +0.036 ns (fast) | `make flat-timing` in `make signoff`, build S |
-| Static IR drop, sum of both levels | 3% | 0.052% (partition) + 0.764% (top) = 0.817% on VDD, 0.305% on VSS | `make ir-sum` in `make signoff`, build S |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build S |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build S |
-| Floorplan check, both levels | chains, channels, mirroring | pass | `make signoff`, build S |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` in `make signoff`, build U |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.389 ns (func, slow), hold +0.065 ns (shift, fast) | `make flat-timing` in `make signoff`, build U |
+| Static IR drop, sum of both levels | 3% | 0.059% (partition) + 0.898% (top) = 0.957% on VDD, 0.331% on VSS | `make ir-sum` in `make signoff`, build U |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build U |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build U |
+| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `make signoff`, build U |
+| Synchronizer MTBF, slow corner | 1e4 years each | 1.65e13 years lowest (request synchronizer) | `make mtbf` on build U's slacks, runs/synchronizer.rst |
+| Register port, stale acknowledge (F-3) | no early `reg_ack` | 108 sequences pass | bench run `stale_ack`, commit a6bca87, RTL only |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
 
 ## Open items
 
-- Hold repair put a delay cell between the two stages of the top's request
-  synchronizer (`u_reg_core.u_request_sync`), which leaves it 5.72 ns of
-  the 7.27 ns period to resolve, against 6.35 ns for the reset synchronizer
-  (OpenSTA on build R's routed top, runs/signoff6.rst). The sign-off
-  command's crossings check passes; no mean time between failures was
-  computed.
-- The partition's fast-corner hold is thin: +0.030 ns in builds R and S and
-  +0.008 ns in build F (+0.048 ns func, +0.032 ns shift with the ECO hand-off of build T). Its global route repairs hold to a 0.05 ns margin, and the
-  routes to the SRAM data inputs took up to 0.043 ns of it.
+- The RTL fix of fault F-3 (commit a6bca87) and the partition's new
+  shift-mode `core_rst_n` budget (commit 0cd2c2c) have not been through a
+  clean `make signoff`. The new synchronizer `u_reg_bridge.u_ack_tag_sync`
+  has no routed slack yet, so `make mtbf` does not list it.
+- The partition's fast-corner hold in shift mode is +0.032 ns. The ECO
+  stage raised functional hold from +0.029 to +0.053 ns at its own count
+  (+0.048 ns at sign-off), but it times the functional constraints only, so
+  the scan paths keep their margin from global route.
 - Build R's top needs `echo_est` held 0.039 ns past the partition's clock at
   `u_leg3`, 9 ps more than that bus's -min budget of -0.03 ns. The
   partition's own hold slack there (+0.092 ns) covers it and flat timing
-  passes, but the budget, which is not moved again, does not
-  (runs/rebudget.rst).
-- The top's route stage took 2 hours 10 minutes in builds R and S, against 20
-  minutes in build F and about 25 in build T. From iteration 3 on, the detailed router's violations lay in
-  one patch of about 20 by 30 um above `u_leg1`'s north edge, a read
-  multiplexer's gates among 27 antenna diodes, and from iteration 8 on the
-  router worked on it on one thread (17 minutes for iteration 8 alone). No
-  fix has been found: one site of cell padding in the top's global placement
-  (run X1) thinned the patch, but the router then stopped on its own
-  connectivity check (DRT-0206), so the setting was left at 0
-  (runs/signoff6.rst).
+  passes, but the budget does not (runs/rebudget.rst). Build S's flat
+  timing asks for -0.04 ns as well.
+- The top's route stage took 37 minutes in build U, against 2 hours 10
+  minutes in builds R and S, where the detailed router's violations lay in
+  one patch of about 20 by 30 um above `u_leg1`'s north edge and it worked
+  on it on one thread. The patch did not form in build U. Its cause was not
+  found, so another placement may form it again (runs/signoff6.rst).
 - `make signoff` stops at a level's route stage when the router or the
   antenna rounds leave any violation, and no stage repairs it afterwards.
-- The partition's global route overflows in 59 cells over the SRAM pair (72
-  in build F), where the supply stacks to the SRAMs' Metal4 bars take the
+- The partition's global route overflows in 52 cells over the SRAM pair (59
+  in build S), where the supply stacks to the SRAMs' Metal4 bars take the
   router's Metal5 capacity. Detailed routing converges to no violation
   regardless.
 - The antenna margins of the route stage (5% at cell pins, 35% at macro
   pins) rest on the sites of builds C and D, where OpenROAD's checker read
   an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
-- The ECO stage (`make eco`, runs/eco.rst) can now feed the final stage and
-  the GDS (`final(source)` in a level's setup). On build R's partition it
-  added 7 cells and gave SIGNOFF PASS with fast-corner hold +0.048 ns (func)
-  and +0.032 ns (shift), against +0.030 ns. Both levels still hand off
-  `5_route`, since no top has been signed off on the ECO's partition views.
-- Mutant survivors that no run catches are listed in runs/mutants.rst, each
-  with the reason why no allowed stimulus shows it. None has been proved by a
-  tool. The partition bench that catches the partition's pass-phase mutant is
-  an extra bench, which a release run does not count.
-- The rebudget left `core_rst_n` at 16 ns in shift mode without computing its
-  split, since the script treats it as bounded in both modes.
+- Three mutant survivors in the partition stayed undecided in the formal
+  checks of runs/mutant_proofs.rst after 25 to 30 minutes each, and the
+  register bridge's `ack_low` survivor is back on the fixed RTL with no run
+  that shows it and no proof that none can (runs/mutants.rst). The
+  partition bench that catches the partition's pass-phase mutant is an extra
+  bench, which a release run does not count.
 
 ## Tools
 
@@ -147,6 +146,8 @@ The project needs these installed tools, and reads the kit in place:
 - OpenROAD, Yosys with `read_slang`, Icarus Verilog 13, Verilator 5, KLayout
   with its Python module (`$PYTHON_EXE`), OpenSTA (`sta`), Python 3 with
   pytest, and Xvfb for the layout pictures.
+- ngspice 45 with the kit's compiled device models, for `make mtbf`, and
+  SymbiYosys with ABC and yices, for `formal/mutants/run_proofs.py`.
 - The IHP SG13G2 kit under `$PDK_ROOT` and the OpenROAD flow scripts' platform
   under `$FLOW_HOME`.
 - `unshare` from util-linux, with the right to make a mount namespace (as root),
@@ -162,8 +163,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 5 minutes (280 s) on 15 cores in a fresh clone
-at commit 4cebd16, with an empty HOME.
+on both levels. It passed in 6 minutes (357 s) on 15 cores in a fresh clone
+at commit a6bca87, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
@@ -172,15 +173,13 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build R of runs/route5.rst the build took 2 hours 29 minutes on seven threads,
-14 for the partition and 2 hours 15 for the top, whose route stage converged
-slowly (see the open items). Build F of the commit before took 38 minutes.
-The partition's sign-off run took 9 minutes and the top's 79 minutes, most of
-it in one single-threaded rule set of the kit's DRC deck (latch-up rules LU.c
-and LU.c1) on the flat assembled GDS. The whole `make signoff` took 4 hours
-26 minutes and failed on the floorplan check, a fault of the check repaired at
-2ea6c61; build S of that commit, the same layouts, passed `make signoff` in 5
-hours 1 minute beside other runs (runs/signoff6.rst).
+build U of runs/signoff7.rst the whole `make signoff` took 3 hours 53
+minutes on seven threads beside other runs: 18 minutes for the partition to
+its views, 52 for the top to GDS (37 in its route stage), 11 for the
+partition's sign-off run, 1 hour 43 for the top's, most of it in one
+single-threaded rule set of the kit's DRC deck on the flat assembled GDS,
+and 50 for the project's checks. The top's route stage took 2 hours 10
+minutes in builds R and S (see the open items).
 
 | Command | Result |
 | --- | --- |
@@ -194,7 +193,9 @@ hours 1 minute beside other runs (runs/signoff6.rst).
 | `make BLOCK=mythen_leg congestion` | global-route probe and report of the placed partition |
 | `make antenna-strict` | the strict antenna deck on the top's GDS (`ANTENNA_BLOCK=mythen_leg` for the partition's) |
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
-| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels keep `5_route`) |
+| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (the partition's is, the top keeps `5_route`) |
+| `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst) |
+| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors, about 32 minutes; exits 1 while any stays undecided (runs/mutant_proofs.rst) |
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |

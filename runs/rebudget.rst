@@ -277,7 +277,11 @@ budget is now 28.29 ns in ``constraints/mythen_leg/shift.sdc``, with its own
 ``[[timing.port]]`` entry. With these files copied into the clone of build S,
 ``signoff run signoff/mythen_leg.toml --only timing`` passed all eight timing
 checks (SIGNOFF PARTIAL, as only timing ran), and so did the same run on
-the clone of build U (runs/signoff7.rst). The other shift budgets in the
+the clone of build U (runs/signoff7.rst). ``make rebudget
+REBUDGET_OUT=build/rebudget_u FLAT_JOBS=3`` on build U gave the top's share
+of ``core_rst_n`` in shift mode as 17.497 ns (in ``u_leg0``), and its hold
+share of ``echo_est`` as +0.081 ns (in ``u_leg1``), so build U meets the
+``echo_est`` -min budget of -0.03 ns that builds R and S exceeded. The other shift budgets in the
 same run moved by less than 0.62 ns and were left as they are.
 
 Not checked

@@ -112,11 +112,11 @@ finding or a failing test.
   stage raised functional hold from +0.029 to +0.053 ns at its own count
   (+0.048 ns at sign-off), but it times the functional constraints only, so
   the scan paths keep their margin from global route.
-- Build R's top needs `echo_est` held 0.039 ns past the partition's clock at
-  `u_leg3`, 9 ps more than that bus's -min budget of -0.03 ns. The
-  partition's own hold slack there (+0.092 ns) covers it and flat timing
-  passes, but the budget does not (runs/rebudget.rst). Build S's flat
-  timing asks for -0.04 ns as well.
+- The `echo_est` -min budget of -0.03 ns held in build U, where the top's
+  hold share was +0.081 ns at its worst (`u_leg1`), but builds R and S
+  needed -0.039 ns at `u_leg3`, 9 ps more than the budget. The budget is
+  not moved, so a later top placement can miss it again while flat timing
+  passes (runs/rebudget.rst).
 - The top's route stage took 37 minutes in build U, against 2 hours 10
   minutes in builds R and S, where the detailed router's violations lay in
   one patch of about 20 by 30 um above `u_leg1`'s north edge and it worked

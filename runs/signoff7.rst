@@ -158,6 +158,25 @@ was not found, so a later placement may form it again::
     round 2   3480  313  258  68  9  9  5  5  0
     round 5   351  38  24  0
 
+Build V, the top with the fix of fault F-3
+------------------------------------------
+
+Build V copied build U's folder and ran ``make top-gds`` at commit 5a2cf05,
+which holds the register bridge's new tag synchronizer (runs/stale_ack.rst).
+The partition's stages were reused unchanged, and the top was built again
+from synthesis to its assembled GDS in about 50 minutes. No sign-off run
+was made on it. Placement kept five nets bare, global route ended at
++0.319 ns setup and +0.150 ns fast-corner hold, and the route stage ended
+with no violation after six rounds::
+
+    protect_synchronizers: 5 nets kept free of repair cells: u_reg_bridge.u_ack_sync.stage1, u_reg_bridge.u_ack_tag_sync.stage1, u_reg_bridge.u_reset_sync.stage1, u_reg_core.u_request_sync.stage1, u_reset_sync.stage1
+    PASS  synchronizers: 5 first stages, target 5, 0 not joined to a second stage by a bare net []
+    FLOORPLAN PASS mythen_ec: 0 failed []
+
+OpenSTA on its routed top read 19.066 ns of slow-corner setup slack from
+``u_ack_tag_sync``'s first stage and +0.171 ns of fast-corner hold to its
+second, and 6.354 to 19.085 ns for the other four synchronizers.
+
 Not checked
 -----------
 

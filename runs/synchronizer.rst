@@ -267,8 +267,13 @@ two ngspice processes took 5 minutes 34 seconds and printed::
     mtbf: PASS
 
 The synchronizer that commit a6bca87 adds for the acknowledge tag
-(``u_reg_bridge.u_ack_tag_sync``) is not in the table, since no layout with
-it has been built.
+(``u_reg_bridge.u_ack_tag_sync``) was then added with the slack of build V,
+the routed top with that fix, which has not been signed off
+(runs/signoff7.rst). ``make mtbf`` with three ngspice processes took
+3 minutes 8 seconds and printed the five rows above unchanged and::
+
+    u_reg_bridge.u_ack_tag_sync                reg_clk   19.066   25.000    5.92e+65     5.03e+133  PASS
+    mtbf: PASS
 
 What was not checked
 --------------------

@@ -45,8 +45,9 @@ after a core reset (fault F-3 of doc/design_review.rst, runs/stale_ack.rst).
 The register bridge now synchronizes the acknowledge tag beside the
 acknowledge, which adds one two-flop synchronizer to the top. At that commit
 `signoff run --only lock,design,bench,coverage,mutants` passed at the top,
-and the bench passed at 16 lanes, but no layout has been built and signed
-off with the fix. Commit 0cd2c2c also moved the partition's shift-mode
+and the bench passed at 16 lanes. Build V took that commit's top through
+routing and GDS on build U's partition, with five bare synchronizer nets and
+no router violation, but it has not been signed off (runs/signoff7.rst). Commit 0cd2c2c also moved the partition's shift-mode
 budget of `core_rst_n` from 16 to 28.29 ns (runs/rebudget.rst), checked by
 the partition's timing checks alone. The next clean `make signoff` is owed
 for both.
@@ -107,7 +108,8 @@ finding or a failing test.
 - The RTL fix of fault F-3 (commit a6bca87) and the partition's new
   shift-mode `core_rst_n` budget (commit 0cd2c2c) have not been through a
   clean `make signoff`. The new synchronizer `u_reg_bridge.u_ack_tag_sync`
-  has no routed slack yet, so `make mtbf` does not list it.
+  is in `make mtbf` with the slack of build V, which was routed but not
+  signed off.
 - The partition's fast-corner hold in shift mode is +0.032 ns. The ECO
   stage raised functional hold from +0.029 to +0.053 ns at its own count
   (+0.048 ns at sign-off), but it times the functional constraints only, so
@@ -163,8 +165,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 6 minutes (357 s) on 15 cores in a fresh clone
-at commit a6bca87, with an empty HOME.
+on both levels. It passed in 5 minutes (302 s) on 15 cores in a fresh clone
+at commit 93dd41a, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat

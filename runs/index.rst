@@ -305,6 +305,15 @@ run did not reach that figure.
      - 52 (leg), 2 (top)
      - 0
      - 317,411 (leg), 301,154 (top)
+   * - ``signoff7.rst``, build V, top with the fix of F-3 on build U's partition
+     - 5a2cf05
+     - top GDS (``make top-gds``), no sign-off run
+     - +0.319 (top, global route estimate)
+     - 0
+     - +0.150 (top, global route estimate)
+     - 2 (top)
+     - 0
+     - -
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),

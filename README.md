@@ -38,7 +38,7 @@ stages are joined by a bare net and the partition is handed off from its
 timing ECO. The figures below come from build U unless their row names
 another run.
 
-**Changes after build U, not yet through layout.** Commit a6bca87 changes
+**Changes after build U, not yet signed off.** Commit a6bca87 changes
 the RTL once since the freeze, for a failing bench run. Bench run
 `stale_ack` showed that `reg_ack` could rise early on a stale acknowledge
 after a core reset (fault F-3 of doc/design_review.rst, runs/stale_ack.rst).

@@ -207,11 +207,19 @@ Faults found in the flow
      - high
      - The tag crosses through its own synchronizer beside the acknowledge's
        (``u_ack_tag_sync`` in ``ec_reg_bridge``), so an acknowledge is matched
-       with the tag of the same sample. The core changes the tag only as it
-       raises the acknowledge, so a mismatch at that edge only delays
-       ``reg_ack`` by a cycle.
+       with the tag of the same sample. The two synchronizers can still
+       take the change on different edges, since the acknowledge and the
+       tag have separate paths under the 7.27 ns crossing bound, and a
+       formal run with that skew showed ``reg_ack`` for a request that the
+       core had not finished. The tag is therefore compared only on the
+       second sample of a high acknowledge (``ack_seen``), one
+       ``reg_clk`` cycle after the first, when its synchronizer holds the
+       new value.
      - Bench run ``stale_ack`` sweeps the core reset's release and the core
        phase over 108 sequences. It failed on the RTL before the fix and
        passes after it (runs/stale_ack.rst). The fault was found from a
        formal counterexample to the written argument for a mutant survivor
-       (runs/mutant_proofs.rst). No layout with the fix has been signed off.
+       (runs/mutant_proofs.rst). The skew case of the first fix was found by
+       the same formal harness with timed clock edges and a late tag, and
+       shown in simulation with delays on the crossing nets, which the bench
+       cannot apply (runs/mutant_proofs.rst).

@@ -28,6 +28,7 @@ module ec_reg_bridge (
   logic request_next;
   logic ack_sync;
   logic ack_tag_sync;
+  logic ack_seen;
   logic ack_low;
   logic ack_match;
 
@@ -83,15 +84,24 @@ module ec_reg_bridge (
   );
 
   // Synchronize the tag beside the acknowledge
-  // The core changes its tag only as it raises the acknowledge. A short
-  // acknowledge of an access repeated after a core reset can still be in
-  // u_ack_sync when the core answers the next request, so the tag is read
-  // from the same register-clock sample as the acknowledge.
+  // The core changes its tag on the edge that raises the acknowledge, but the
+  // two synchronizers can take the change on different register-clock edges
+  // (path skew up to the 7.27 ns crossing bound, or a metastable first stage).
+  // The tag is therefore compared only on the second sample of a high
+  // acknowledge, by which time its synchronizer holds the new value.
   mythen_sync u_ack_tag_sync (
     .clk(reg_clk),
     .d  (ack_tag),
     .q  (ack_tag_sync)
   );
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+  end
 
   // Accept only a new acknowledge for the request that is up now
   // After a core reset the core can repeat an access whose request is
@@ -107,7 +117,7 @@ module ec_reg_bridge (
     end
   end
 
-  assign ack_match = ack_sync && request && ack_low && (ack_tag_sync == request_tag);
+  assign ack_match = ack_sync && ack_seen && request && ack_low && (ack_tag_sync == request_tag);
 
   // Hold reg_ack until the core lowers its acknowledge
   always_ff @(posedge reg_clk or negedge rst_n) begin

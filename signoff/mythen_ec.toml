@@ -105,7 +105,7 @@ reason = "request fields are held while the request is high and copied once the 
 scheme = "synchroniser"
 from = ["ack_tag"]
 modes = ["func"]
-reason = "acknowledge tag from the core into reg_clk, synchronized beside the acknowledge, since a short acknowledge can still be crossing when the core answers the next request"
+reason = "acknowledge tag from the core into reg_clk, synchronized beside the acknowledge and compared on its second sample, since a short acknowledge can still be crossing when the core answers the next request"
 
 [[crossing]]
 scheme = "qualified"

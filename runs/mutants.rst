@@ -238,7 +238,9 @@ them, and no other formal check was made.
   runs/stale_ack.rst). With the fix, which synchronizes ``ack_tag``, the
   mutant survives the ``--only`` run of the top again (control figure 18 of
   20). No run shows it on the fixed RTL at the specified clocks, and none
-  has shown that it cannot be seen there.
+  has shown that it cannot be seen there. The two sections on this
+  survivor at the end give the formal results, the second on the bridge
+  that compares the tag on the second sample.
 
 ``leg_sequencer.sv``, ``pass_step`` loaded on every edge except the one after a start.
   The top loads ``upd_step`` only on the edge that also raises ``seq_start``,
@@ -260,3 +262,160 @@ An ``[[extra_bench]]`` does not count at a release, so at a release the
 partition's control figure is 19 of 20, with mutant 94 surviving again.
 ``make bench-lanes16`` passes with the new run (15 of 15 bench items), and
 the model tests pass.
+
+The register port survivor after the tag synchronizer
+-----------------------------------------------------
+
+The mutants ran again on the RTL of commit 290c7e8, whose bridge is that of
+commit a6bca87 with ``u_ack_tag_sync``, with no change to the RTL, the bench
+or the draw: ``signoff run signoff/mythen_ec.toml --only
+lock,design,bench,coverage,mutants`` with its own ``--out`` folder. The
+survivors are the four of the run after the RTL freeze, and the ``ack_low``
+note now gives the line of the current source::
+
+    PASS  bench        16 of 16 items passed, 55 s
+    PASS  coverage     3 of 3 items passed, 55 s
+    PASS  mutants      2 of 2 items passed, 180 s
+        note: survivor 3 (all): rtl/ec_sign_store.sv:44: u_signs.tag[46] inverted (Yosys's $dff, pin Q, bit 1 of 3)
+        note: survivor 24 (all): rtl/mythen_leg.sv:166: 'access_pair[PAIR_BITS-1:1] == s' stuck at 1 in 'access_grant & (access_pair[PAIR_BITS-1:1] == s)', in the logic of u_leg2.gen_sram[1].selected
+        note: survivor 98 (control): rtl/ec_reg_bridge.sv:103: 'request_next && !request' stuck at 0, in the logic of u_reg_bridge.ack_low
+        note: survivor 101 (control): rtl/leg_sequencer.sv:76: 'read_issue & start' inverted as the condition of 'if (read_issue & start) begin', in the logic of u_leg0.u_sequencer.pass_step
+
+The two mutant items of its report.json::
+
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+The formal checks of runs/mutant_proofs.rst then decided survivor 98 at the
+specified clocks. It can be seen at the ports, but only where ``ack_tag``
+reaches the register side later than ``ack``, which the 7.27 ns bound on
+paths between the clocks allows, or where the tag's first stage settles a
+cycle late. The register side then takes a late acknowledge of a dropped
+request with the tag before it, which is the next request's tag, and the
+mutant raises ``reg_ack`` for a request that the core has not executed.
+Where both cross alike, as in every RTL simulation, the mutant is proved
+equal to the original, so no bench run can catch it. None was added. A
+run would have to delay a net inside ``dut``, and the bench already has
+the twelve runs that sign-off allows.
+
+The same crossing breaks the bridge as it is. A scratch copy of the top
+with the tag delayed by 6 ns, or by 1 ns with the request delayed by 5 ns,
+fails ``stale_ack`` with the symptom of fault F-3, and the formal check
+``reg_answer`` finds a ``reg_ack`` for a coefficient access that the core
+has not finished. F-3 is therefore open again, and the survivor points at
+the fault rather than at a gap in the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Top, mutants of all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, control mutants
+     - 18 of 20
+     - 18 of 20
+   * - Survivor 98 at the specified clocks
+     - no test and no proof
+     - seen only with the tag crossing late, proved equal otherwise
+   * - ``stale_ack`` on the bridge as it is, crossing delays within 7.27 ns
+     - not run
+     - fails, scratch copy only
+
+Not checked
+~~~~~~~~~~~
+
+``gatesim`` and ``make bench-lanes16`` were not run, since neither the
+RTL nor the bench changed. The scratch copy is outside the repository,
+and its delays are chosen values, not routed ones.
+
+The register port survivor after the second-sample compare
+----------------------------------------------------------
+
+Commit ec9f6cd compares the acknowledge tag only on the second sample of a
+high acknowledge (``ack_seen`` in ``ec_reg_bridge``), because the formal
+checks and the scratch copy above showed ``reg_ack`` for an unfinished
+request where the tag crosses later than the acknowledge. The mutants ran
+again on that commit, with no change to the bench or the draw:
+``signoff run signoff/mythen_ec.toml --only
+lock,design,bench,coverage,mutants -j 3`` with its own ``--out`` folder::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 1 s
+    PASS  bench        16 of 16 items passed, 59 s
+    PASS  coverage     3 of 3 items passed, 59 s
+    PASS  mutants      2 of 2 items passed, 249 s
+        note: survivor 3 (all): rtl/ec_sign_store.sv:44: u_signs.tag[46] inverted (Yosys's $dff, pin Q, bit 1 of 3)
+        note: survivor 24 (all): rtl/mythen_leg.sv:166: 'access_pair[PAIR_BITS-1:1] == s' stuck at 1 in 'access_grant & (access_pair[PAIR_BITS-1:1] == s)', in the logic of u_leg2.gen_sram[1].selected
+        note: survivor 98 (control): rtl/ec_reg_bridge.sv:113: 'request_next && !request' stuck at 0, in the logic of u_reg_bridge.ack_low
+        note: survivor 101 (control): rtl/leg_sequencer.sv:76: 'read_issue & start' inverted as the condition of 'if (read_issue & start) begin', in the logic of u_leg0.u_sequencer.pass_step
+        note: survivor 103 (control): rtl/ec_leg_control.sv:57: bit 1 of the value after 'flight <= flight - 1'b1;' stuck at 0, in the logic of g_leg[2].u_control.flight (Yosys's $mux, pin Y, bit 1 of 5)
+    SIGNOFF PARTIAL mythen_ec (not signed off): 5 passed; not run: gatesim, size, equiv, ...
+
+The two mutant items of its report.json::
+
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Survivor 98 is the mutant of runs/mutant_proofs.rst. On this bridge the
+formal checks prove it equal to the original with edges placed at the
+specified clocks and the tag up to one core period late, in functional and
+in test mode, and the scratch copy passes ``stale_ack`` with it for every
+delay setting that failed before. A late acknowledge is taken high on at
+most one register sample while a later request is up, and the bridge needs
+two, so the clear of ``ack_low`` decides nothing at the specified clocks.
+The mutant is still visible with register cycles of two core cycles or
+less, which the specification does not allow. Within the crossing model the
+survivor is therefore an equivalent mutant at the specified clocks rather
+than a gap in the bench.
+
+Survivor 103 is new. The draw is the same as in the run above, mutant for
+mutant, and in that run the ``freeze`` run caught mutant 103. The mutant
+makes the pass-in-flight counter of leg 2 skip counts, so the leg reports
+itself frozen about ten edges early. The ``freeze`` run catches that only
+where the freeze acknowledge waits for the counter, and the new register
+adds one ``reg_clk`` cycle to every acknowledge. Whether that moved the
+sweep's leg 2 slots out of the window was not examined, and no test was
+changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit 290c7e8
+     - Commit ec9f6cd
+   * - Bench items
+     - 16 of 16
+     - 16 of 16
+   * - Lines
+     - 431 of 431
+     - 436 of 436
+   * - Branches
+     - 203 of 203
+     - 205 of 205
+   * - Bench latency, strobe to cleaned sample
+     - 29 cycles
+     - 28 cycles
+   * - Top, mutants of all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, control mutants
+     - 18 of 20
+     - 17 of 20
+   * - Survivor 98 at the specified clocks
+     - seen with the tag crossing late
+     - proved equal in the formal model
+   * - ``stale_ack``, scratch copy, crossing delays within 7.27 ns
+     - fails for 37 of 62 settings
+     - passes all 62 settings
+
+Not checked
+~~~~~~~~~~~
+
+``gatesim`` and ``make bench-lanes16`` were not run on commit ec9f6cd. The
+cause of survivor 103 was not traced in simulation, and the latency figure
+moved by one cycle without being examined. The formal result for survivor
+98 holds within the crossing model of runs/mutant_proofs.rst, whose bound is
+one core period on every path between the clocks.

@@ -27,6 +27,8 @@ module ec_reg_bridge (
   logic armed;
   logic request_next;
   logic ack_sync;
+  logic ack_tag_sync;
+  logic ack_seen;
   logic ack_low;
   logic ack_match;
 
@@ -81,6 +83,26 @@ module ec_reg_bridge (
     .q  (ack_sync)
   );
 
+  // Synchronize the tag beside the acknowledge
+  // The core changes its tag on the edge that raises the acknowledge, but the
+  // two synchronizers can take the change on different register-clock edges
+  // (path skew up to the 7.27 ns crossing bound, or a metastable first stage).
+  // The tag is therefore compared only on the second sample of a high
+  // acknowledge, by which time its synchronizer holds the new value.
+  mythen_sync u_ack_tag_sync (
+    .clk(reg_clk),
+    .d  (ack_tag),
+    .q  (ack_tag_sync)
+  );
+
+  always_ff @(posedge reg_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ack_seen <= 1'b0;
+    end else begin
+      ack_seen <= ack_sync;
+    end
+  end
+
   // Accept only a new acknowledge for the request that is up now
   // After a core reset the core can repeat an access whose request is
   // already falling. The tag and the low acknowledge seen since the request
@@ -95,7 +117,7 @@ module ec_reg_bridge (
     end
   end
 
-  assign ack_match = ack_sync && request && ack_low && (ack_tag == request_tag);
+  assign ack_match = ack_sync && ack_seen && request && ack_low && (ack_tag_sync == request_tag);
 
   // Hold reg_ack until the core lowers its acknowledge
   always_ff @(posedge reg_clk or negedge rst_n) begin

@@ -1,5 +1,7 @@
 // Partition miter
 
+`default_nettype none
+
 module sram_pair (
   input             clk,
   input             check,
@@ -404,12 +406,17 @@ module leg_miter (
 
 `ifdef HELPERS
   // Strengthen the induction
-  // Every register outside the lane datapath and the SRAM pin registers is
-  // equal in both copies. A lane register is equal wherever the stage of the
-  // sequencer says that it carries a pass read, and the captured pair is
-  // equal when a coefficient read completes.
+  // Every register that the check does not list as differing is equal in
+  // both copies. A lane register is equal wherever the stage of the sequencer
+  // says that it carries a pass read, and the captured pair is equal when a
+  // coefficient read completes. SELECT_SRAM1, DOUT_FREE and STEP_WITH_START
+  // add what each mutant changes.
   wire aligned = 1'b1;
-  wire settled = cycle >= 4'd4;
+  wire settled = cycle >= 4'd3;
+  wire rst_n = gold_s_u_reset_sync_stage2;
+  wire slot_q = gold_s_seq_slot_q;
+  wire start_q = gold_s_seq_start_q;
+  wire reading_pass = gold_s_u_sequencer_reading;
   wire [6:0] stage = gold_s_u_sequencer_stage_valid;
   wire [5:0] access_pair = gold_s_u_coef_access_held_address[5:0] % 6'd6;
   wire [1:0] access_sram = access_pair[2:1];
@@ -419,11 +426,88 @@ module leg_miter (
                              gold_s_u_coef_access_issued, gold_s_u_coef_access_pending,
                              gold_s_coef_req_q};
 
+`ifdef SELECT_SRAM1
+  wire [SRAMS-1:0] gold_enable = {gold_s_gen_sram_2_enable, gold_s_gen_sram_1_enable, gold_s_gen_sram_0_enable};
+  wire [SRAMS-1:0] gold_write = {gold_s_gen_sram_2_write, gold_s_gen_sram_1_write, gold_s_gen_sram_0_write};
+  wire [SRAMS-1:0] gate_enable = {gate_s_gen_sram_2_enable, gate_s_gen_sram_1_enable, gate_s_gen_sram_0_enable};
+  wire [SRAMS-1:0] gate_write = {gate_s_gen_sram_2_write, gate_s_gen_sram_1_write, gate_s_gen_sram_0_write};
+`endif
+
+`ifdef DOUT_FREE
+  wire [SRAMS*64-1:0] dout_free = {{(SRAMS-1)*64{1'b0}}, {64{1'b1}}} << (64 * `DOUT_FREE);
+`endif
+
   `include "state_same.vh"
 
+  // Repeat the initial tie for the registers that may differ later
+  // Only the initial step has cycle at 0, so an induction trace that reaches
+  // the first settled edge starts from two equal copies.
+  always @* begin
+    if (cycle == 4'd0) begin
+      assert (gold_dout == gate_dout);
+`ifdef SELECT_SRAM1
+      assert (gold_enable == gate_enable && gold_write == gate_write);
+`endif
+      assert (gold_s_u_sequencer_pass_step == gate_s_u_sequencer_pass_step);
+      assert (gold_coef_ack == gate_coef_ack && gold_coef_rdata == gate_coef_rdata);
+      assert (gold_echo_est == gate_echo_est && gold_echo_valid == gate_echo_valid);
+    end
+  end
+
+  // Follow the first reset through the delay line and the synchronizer
+  always @* begin
+    if (cycle >= 4'd1 && cycle <= 4'd8) begin
+      assert (!raw_q1);
+    end
+    if (cycle >= 4'd2 && cycle <= 4'd9) begin
+      assert (!raw_q2);
+    end
+    if (cycle >= 4'd3 && cycle <= 4'd10) begin
+      assert (!raw_q3);
+    end
+    if (cycle >= 4'd1) begin
+      assert (gold_s_u_reset_sync_stage1 == raw_q1);
+    end
+    if (cycle >= 4'd2) begin
+      assert (rst_n == raw_q2);
+    end
+  end
+
+  // Tie the slot parity to the pass
+  // A read issues where seq_slot_q is 0, so stage i holds a read only where
+  // seq_slot_q is 1 for even i. The top's parity keeps toggling while a pass
+  // runs out of reset.
   always @* begin
     if (settled) begin
-      assert (gold_s_u_reset_sync_stage1 == raw_q1 && gold_s_u_reset_sync_stage2 == raw_q2);
+      assert (!stage[0] || slot_q);
+      assert (!stage[1] || !slot_q);
+      assert (!stage[2] || slot_q);
+      assert (!stage[3] || !slot_q);
+      assert (!stage[4] || slot_q);
+      assert (!stage[5] || !slot_q);
+      assert (!stage[6] || slot_q);
+      if (rst_n && (stage != 7'd0 || reading_pass || start_q)) begin
+        assert (slot != slot_q);
+        assert (top_rst_prev);
+      end
+      if (!raw_q3) begin
+        assert (stage == 7'd0 && !reading_pass && !start_q);
+      end
+      if (start_q && !slot_q) begin
+        assert (since_start == 5'd1);
+      end
+      if (reading_pass) begin
+        assert (since_start >= 5'd2 && since_start <= 5'd15);
+        assert (since_start[0] == !slot_q);
+        assert (gold_s_u_sequencer_read_group == since_start[3:1]);
+      end
+    end
+  end
+
+  // Compare the SRAM pins and read registers
+  always @* begin
+    if (settled) begin
+      assert ((gold_wen & ~gold_men) == 3'd0);
       if (stage[0]) begin
         assert (gold_men == gate_men && gold_wen == gate_wen && gold_ren == gate_ren);
         assert (gold_addr == gate_addr);
@@ -439,7 +523,31 @@ module leg_miter (
       if (gold_s_u_coef_access_performed && access_read) begin
         assert (gold_dout[64*access_sram+:64] == gate_dout[64*access_sram+:64]);
       end
-      if ((gold_s_u_coef_access_captured || gold_coef_ack) && !gold_s_u_coef_access_pending) begin
+`ifdef DOUT_FREE
+      // Check the SRAMs that the mutant leaves alone
+      assert (((gold_dout ^ gate_dout) & ~dout_free) == {SRAMS*64{1'b0}});
+`else
+      assert (gold_dout == gate_dout);
+`endif
+`ifdef SELECT_SRAM1
+      // Add the access grant to SRAM 1 of the mutant
+      assert (gate_enable == (gold_enable | {1'b0, gold_s_u_coef_access_issued, 1'b0}));
+      assert (gate_write == (gold_write | {1'b0, gold_s_u_coef_access_issued & gold_s_u_coef_access_held_write, 1'b0}));
+      if (gold_s_u_coef_access_issued) begin
+        assert (gold_s_gen_lane_4_wmask == (access_pair == 6'd2) && gold_s_gen_lane_5_wmask == (access_pair == 6'd2));
+        assert (gold_s_gen_lane_6_wmask == (access_pair == 6'd3) && gold_s_gen_lane_7_wmask == (access_pair == 6'd3));
+      end
+`endif
+    end
+  end
+
+  // Follow the coefficient access
+  always @* begin
+    if (settled) begin
+      if (gold_s_coef_req_q) begin
+        assert (reading == !gold_s_coef_write_q);
+      end
+      if (access_steps[6:1] != 6'd0) begin
         assert (reading == access_read);
       end
       assert ((access_steps & (access_steps - 7'd1)) == 7'd0);
@@ -448,6 +556,26 @@ module leg_miter (
       end
     end
   end
+
+`ifdef STEP_WITH_START
+  // Hold the step of a running pass
+  // The mutant loads upd_step_q on every edge but the one after a start.
+  // upd_step_q holds the pass's step while its reads issue, so both copies
+  // agree two edges after every read, where the lane operands take the step.
+  always @* begin
+    if (cycle >= 4'd1) begin
+      assert (step_prev == gold_s_upd_step_q);
+    end
+    if (settled) begin
+      if (reading_pass || stage[0]) begin
+        assert (gold_s_upd_step_q == gold_s_u_sequencer_pass_step);
+      end
+      if (stage[1]) begin
+        assert (gate_s_u_sequencer_pass_step == gold_s_u_sequencer_pass_step);
+      end
+    end
+  end
+`endif
 
   `include "lane_same.vh"
 `endif

@@ -18,7 +18,10 @@ module reg_port_miter (
   input  [3:0]   coef_ack,
   input  [127:0] coef_rdata,
   input          ack_pick,
-  input          request_pick
+  input          tag_pick,
+  input          request_pick,
+  input  [11:0]  core_period,
+  input  [11:0]  reg_period
 );
 
   `include "state_wires.vh"
@@ -43,6 +46,7 @@ module reg_port_miter (
   wire        ack_in;
   wire        request_in;
   wire        ack_tag;
+  wire        ack_tag_in;
   wire [31:0] rdata;
 
   // Count global steps from the start
@@ -56,9 +60,10 @@ module reg_port_miter (
   end
 
   // Both register sides on the same inputs
-  // The acknowledge reaches both through one model of a metastable first
-  // stage, ack_in below, so that it settles alike in both copies. The
-  // request reaches the core through the same model.
+  // The acknowledge and its tag reach both through one model of a metastable
+  // first stage each, ack_in and ack_tag_in below, so that each settles alike
+  // in both copies. The two may settle a cycle apart. The request reaches the
+  // core through the same model.
   bridge_gold u_gold (
     `include "state_gold.vh"
     .reg_clk    (reg_clk),
@@ -76,7 +81,7 @@ module reg_port_miter (
     .addr       (gold_addr),
     .wdata      (gold_wdata),
     .ack        (ack_in),
-    .ack_tag    (ack_tag),
+    .ack_tag    (ack_tag_in),
     .rdata      (rdata)
   );
 
@@ -97,7 +102,7 @@ module reg_port_miter (
     .addr       (gate_addr),
     .wdata      (gate_wdata),
     .ack        (ack_in),
-    .ack_tag    (ack_tag),
+    .ack_tag    (ack_tag_in),
     .rdata      (rdata)
   );
 
@@ -182,19 +187,47 @@ module reg_port_miter (
   wire core_rise = !core_clk_prev && core_clk;
   wire reg_rise = !reg_clk_prev && reg_clk;
 
-  // Let a change just before a clock edge be taken one edge late
-  // A register samples the value of the step before its edge, so a change
-  // in that step may resolve to the old or the new value.
+  // Let a crossing signal arrive up to one core period late
+  // The constraints bound every path between the clocks by 7.27 ns and set
+  // no minimum, and the acknowledge and its tag take separate paths. A
+  // reg_clk edge can therefore take either value around the latest core
+  // edge, for each of the two alone, and the first core edge after a change
+  // of the request can take the old request. A metastable first stage that
+  // settles late gives the same choices.
   reg ack_last;
+  reg tag_last;
   reg request_last;
+  reg ack_held;
+  reg tag_held;
+  reg request_held;
+  reg request_fresh;
+
+  wire ack_old = core_rise ? ack_last : ack_held;
+  wire tag_old = core_rise ? tag_last : tag_held;
+  wire request_changed = gold_request != request_last;
+  wire request_old = request_changed ? request_last : request_held;
+  wire request_late = request_changed || (request_fresh && !core_rise);
 
   always @($global_clock) begin
     ack_last <= ack;
+    tag_last <= ack_tag;
     request_last <= gold_request;
+    ack_held <= ack_old;
+    tag_held <= tag_old;
+    request_held <= request_old;
+    request_fresh <= request_late;
   end
 
-  assign ack_in = ack_pick ? ack : ack_last;
-  assign request_in = request_pick ? gold_request : request_last;
+  assign ack_in = ack_pick ? ack : ack_old;
+  assign ack_tag_in = tag_pick ? ack_tag : tag_old;
+  assign request_in = (request_pick || !request_late) ? gold_request : request_old;
+
+`ifdef SAME_SAMPLE
+  // Take the acknowledge and its tag from the same side of a core edge
+  always @* begin
+    assume (tag_pick == ack_pick);
+  end
+`endif
 
   // Give every reg_clk cycle at least two core_clk edges
   // 20 ns against 7.27 ns leaves two or three core edges in every register
@@ -220,6 +253,63 @@ module reg_port_miter (
       assume (core_edges + {1'b0, core_rise} >= 2'd2);
     end
   end
+
+`ifdef SPEC_CLOCKS
+  // Give every reg_clk cycle at most three core_clk edges
+  // 20 ns against 7.27 ns is 2.75 edges a cycle. A core edge in the same step
+  // as a reg_clk edge counts in the cycle that this edge closes.
+  reg reg_started = 1'b0;
+
+  always @($global_clock) begin
+    if (reg_rise) begin
+      reg_started <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (reg_started && core_rise) begin
+      assume (core_edges != 2'd3);
+    end
+  end
+`endif
+
+`ifdef SPEC_TIME
+  // Place the clock edges in time, in units of 10 ps
+  // core_clk has 727 units a period and reg_clk 2000, each within 5 units of
+  // jitter, from a free start phase. to_core and to_reg hold the time to
+  // the next rising edge of each clock.
+  reg [11:0] to_core;
+  reg [11:0] to_reg;
+
+  always @($global_clock) begin
+    if (core_rise && reg_rise) begin
+      to_core <= core_period;
+      to_reg <= reg_period;
+    end else if (core_rise) begin
+      to_core <= core_period;
+      to_reg <= to_reg - to_core;
+    end else if (reg_rise) begin
+      to_core <= to_core - to_reg;
+      to_reg <= reg_period;
+    end
+  end
+
+  always @* begin
+    assume (core_period >= 12'd722 && core_period <= 12'd732);
+    assume (reg_period >= 12'd1995 && reg_period <= 12'd2005);
+    if (step == 4'd0) begin
+      assume (to_core >= 12'd1 && to_core <= 12'd727);
+      assume (to_reg >= 12'd1 && to_reg <= 12'd2000);
+    end
+    if (core_rise && reg_rise) begin
+      assume (to_core == to_reg);
+    end else if (core_rise) begin
+      assume (to_core < to_reg);
+    end else if (reg_rise) begin
+      assume (to_reg < to_core);
+    end
+  end
+`endif
 
   // Hold each reset for its minimum length
   reg [3:0] core_low;
@@ -323,6 +413,100 @@ module reg_port_miter (
       assume (reg_wdata == wdata_prev);
     end
   end
+
+`ifdef COVER
+`define LATE_ACK
+`endif
+`ifdef STALE_CHECK
+`define LATE_ACK
+`endif
+
+`ifdef LATE_ACK
+  // Follow a late acknowledge through a mirror of u_ack_sync
+  // A late acknowledge is one that the core raises for a request that the
+  // register side has already dropped. stale marks one that arrives, with
+  // its own tag, while the next request is up, and stale_unsettled one that
+  // arrives on its first sample with the tag synchronizer still at the next
+  // request's tag. The bridge compares the tag only on the second sample of
+  // a high acknowledge, which late_twice marks for a late acknowledge.
+  reg  late_last = 1'b0;
+  reg  late_held = 1'b0;
+  reg  late_sync1 = 1'b0;
+  reg  late_sync2 = 1'b0;
+  reg  late_seen = 1'b0;
+  reg  stale_seen = 1'b0;
+  wire late = ack && ((!ack_last && !gold_request) || late_last);
+  wire late_old = core_rise ? late_last : late_held;
+  wire late_in = ack_pick ? late : late_old;
+  wire tag_differs = gold_s_u_ack_tag_sync_stage2 != gold_request_tag;
+  wire late_up = gold_request && gold_s_u_ack_sync_stage2 && late_sync2;
+  wire late_twice = late_up && late_seen;
+  wire stale = late_up && tag_differs;
+  wire stale_unsettled = late_up && !tag_differs && !late_seen;
+
+  always @($global_clock) begin
+    late_last <= late;
+    late_held <= late_old;
+    if (stale) begin
+      stale_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge reg_clk) begin
+    late_sync1 <= late_in;
+    late_sync2 <= late_sync1;
+    late_seen <= late_sync2;
+  end
+`endif
+
+`ifdef COVER
+  // Reach an acknowledge, and the stale acknowledge of the stale_ack bench run
+  // With edges placed in time the second sample is the assertion of
+  // STALE_CHECK instead.
+  always @* begin
+    cover (gold_reg_ack);
+    cover (gold_reg_ack && !ack_prev && !reset_seen);
+    cover (stale);
+    cover (stale_unsettled);
+    cover (stale_seen && gold_reg_ack);
+`ifndef SPEC_TIME
+    cover (late_twice);
+`endif
+  end
+`endif
+
+`ifdef STALE_CHECK
+  // Take a late acknowledge on one register sample at most
+  always @* begin
+    if (step != 4'd0) begin
+      assert (!late_twice);
+    end
+  end
+`endif
+
+`ifdef ANSWER_CHECK
+  // Raise reg_ack only for a request that the core has answered
+  // The core answers a request when it raises its acknowledge with the
+  // request's tag, after the request rose on the register side. Only a
+  // request with no reset in its life is checked, which the host holds
+  // until reg_ack rises.
+  reg  core_answered = 1'b0;
+  wire core_answer = ack && !ack_last && gold_request && (ack_tag == gold_request_tag);
+
+  always @($global_clock) begin
+    if (gold_request && !request_last) begin
+      core_answered <= 1'b0;
+    end else if (core_answer) begin
+      core_answered <= 1'b1;
+    end
+  end
+
+  always @* begin
+    if (step != 4'd0 && gold_reg_ack && !ack_prev && !reset_seen) begin
+      assert (core_answered);
+    end
+  end
+`endif
 
   // Compare the register port and the request to the core
   `include "state_same.vh"

@@ -44,10 +44,20 @@ for lane in range(12):
 for sram in range(3):
     LEG_DIFFERS += [f"gen_sram[{sram}].enable", f"gen_sram[{sram}].write"]
 
-# Survivors, one assumption and the negative control
+# Registers that each partition survivor may change
+# The SRAM mutants change read captures only, and the pass_step mutant
+# changes the step and the updater operands. The lane captures stay in every
+# list because the stage invariants cover them, which keeps the base case of
+# the pass_step check short.
+LANE_DIFFERS = [name for name in LEG_DIFFERS if not name.startswith("gen_sram")]
+SELECT_DIFFERS = LANE_DIFFERS + ["gen_sram[1].enable", "gen_sram[1].write"]
+STEP_DIFFERS = LANE_DIFFERS + ["u_sequencer.pass_step"]
+STEP_DIFFERS += [f"gen_lane[{lane}].u_updater.operand" for lane in range(12)]
+
+# Survivors, one assumption, the negative control and the harness checks
 # Each entry names the level, the RTL file that the mutant copy replaces, the
-# .sby file and its task. The control must be refuted, every other check
-# proved.
+# .sby file and its task. The control must be refuted, a cover reached and
+# every other check proved. A copy of None puts the original in both places.
 CHECKS = [
     {
         "name": "sign_tag",
@@ -62,24 +72,24 @@ CHECKS = [
     },
     {
         "name": "leg_select",
-        "task": "scorr",
+        "task": "kind",
         "title": "mythen_leg.sv, SRAM 1 selected by every coefficient access",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("mythen_leg.sv", "mythen_leg_select.sv"),
-        "sby": "leg.sby",
-        "differs": LEG_DIFFERS,
+        "sby": "leg_select.sby",
+        "differs": SELECT_DIFFERS,
         "expect": "pass",
     },
     {
         "name": "leg_enable",
-        "task": "scorr",
+        "task": "kind",
         "title": "mythen_leg.sv, gen_sram[0].enable stuck at 1",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("mythen_leg.sv", "mythen_leg_enable.sv"),
-        "sby": "leg.sby",
-        "differs": LEG_DIFFERS,
+        "sby": "leg_enable.sby",
+        "differs": LANE_DIFFERS,
         "expect": "pass",
     },
     {
@@ -94,14 +104,118 @@ CHECKS = [
         "expect": "pass",
     },
     {
+        "name": "reg_ack_low_spec",
+        "task": "pdr_spec",
+        "title": "ec_reg_bridge.sv, clear of ack_low stuck at 0, 2 or 3 core edges a reg_clk cycle",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", "ec_reg_bridge_ack_low.sv"),
+        "sby": "reg_port.sby",
+        "differs": ["ack_low"],
+        "expect": "pass",
+    },
+    {
+        "name": "reg_ack_low_time",
+        "task": "pdr_time",
+        "title": "ec_reg_bridge.sv, clear of ack_low stuck at 0, edges 7.27 and 20 ns apart",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", "ec_reg_bridge_ack_low.sv"),
+        "sby": "reg_port.sby",
+        "differs": ["ack_low"],
+        "expect": "pass",
+    },
+    {
+        "name": "reg_ack_low_aligned",
+        "task": "pdr_aligned",
+        "title": "the same, with the acknowledge and its tag taken from one core edge",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", "ec_reg_bridge_ack_low.sv"),
+        "sby": "reg_port.sby",
+        "differs": ["ack_low"],
+        "expect": "pass",
+    },
+    {
+        "name": "reg_answer",
+        "task": "pdr_answer",
+        "title": "ec_reg_bridge.sv as it is, reg_ack only for a request that the core answered",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "pass",
+    },
+    {
+        "name": "reg_answer_aligned",
+        "task": "pdr_answer_aligned",
+        "title": "the same, with the acknowledge and its tag taken from one core edge",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "pass",
+    },
+    {
+        "name": "reg_port_same",
+        "task": "pdr_spec",
+        "title": "harness of reg_ack_low_spec, original against original",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "pass",
+    },
+    {
+        "name": "reg_port_cover",
+        "task": "cover_spec",
+        "title": "harness of reg_ack_low_spec reaches reg_ack and a stale acknowledge",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "cover",
+    },
+    {
+        "name": "reg_ack_low_modes",
+        "task": "pdr_time_modes",
+        "title": "the same as reg_ack_low_time, in functional and test mode",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", "ec_reg_bridge_ack_low.sv"),
+        "sby": "reg_port.sby",
+        "differs": ["ack_low"],
+        "expect": "pass",
+    },
+    {
+        "name": "reg_answer_modes",
+        "task": "pdr_answer_modes",
+        "title": "the same as reg_answer, in functional and test mode",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "pass",
+    },
+    {
+        "name": "reg_stale_once",
+        "task": "pdr_stale",
+        "title": "edges 7.27 and 20 ns apart, a late acknowledge taken on one reg_clk sample at most",
+        "top": "ec_reg_bridge",
+        "files": PORT_FILES,
+        "replace": ("ec_reg_bridge.sv", None),
+        "sby": "reg_port.sby",
+        "expect": "pass",
+    },
+    {
         "name": "seq_step",
-        "task": "scorr",
+        "task": "kind",
         "title": "leg_sequencer.sv, pass_step loaded on every edge but the start",
         "top": "mythen_leg",
         "files": LEG_FILES,
         "replace": ("leg_sequencer.sv", "leg_sequencer_step.sv"),
         "sby": "leg_step.sby",
-        "differs": LEG_DIFFERS,
+        "differs": STEP_DIFFERS,
         "expect": "pass",
     },
     {
@@ -136,7 +250,7 @@ def log(message):
 def side_script(check, side):
     files = []
     for name in check["files"]:
-        if name == check["replace"][0] and side == "gate":
+        if name == check["replace"][0] and side == "gate" and check["replace"][1]:
             files.append(os.path.join(HERE, check["replace"][1]))
         else:
             files.append(os.path.join(RTL, name))
@@ -278,7 +392,10 @@ def main():
     print()
     for check in checks:
         status = results[check["name"]]
-        if (arguments.task or check["task"]).startswith("bmc"):
+        if check["expect"] == "cover":
+            verdict = {"PASS": "reached", "FAIL": "unreached"}.get(status, "undecided")
+            good = status == "PASS"
+        elif (arguments.task or check["task"]).startswith("bmc"):
             verdict = {"PASS": "bounded", "FAIL": "refuted"}.get(status, "undecided")
             good = status == ("PASS" if check["expect"] == "pass" else "FAIL")
         elif check["expect"] == "pass":
@@ -288,7 +405,7 @@ def main():
             verdict = {"PASS": "proved equal", "FAIL": "refuted"}.get(status, "undecided")
             good = status == "FAIL"
         failures += 0 if good else 1
-        print(f"{check['name']:<14} {arguments.task or check['task']:<6} {verdict:<12} {check['title']}")
+        print(f"{check['name']:<20} {arguments.task or check['task']:<18} {verdict:<11} {check['title']}")
     return 1 if failures else 0
 
 

@@ -74,7 +74,9 @@ Review of the plan
      - The freeze write is acknowledged only when the freeze is in effect.
      - Bench run ``freeze`` passes. It writes the freeze at 28 offsets after a
        strobe and with strobes stopped, and fails an acknowledge that comes
-       before the pass's last write-back.
+       before the pass's last write-back. It also writes it at 24 offsets on
+       each leg, reads the set back at once and times the acknowledge against
+       the write-back edge that the strobe's ``cnv_valid`` gives.
    * - DR-7 The window registers do not fit near a narrow row of window
        pins
      - high

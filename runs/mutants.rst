@@ -419,3 +419,120 @@ cause of survivor 103 was not traced in simulation, and the latency figure
 moved by one cycle without being examined. The formal result for survivor
 98 holds within the crossing model of runs/mutant_proofs.rst, whose bound is
 one core period on every path between the clocks.
+
+Survivor 103 and the freeze sweep on every leg
+----------------------------------------------
+
+Mutant 103 clears bit 1 of every count of the pass-in-flight counter of leg
+2, so the counter runs 20, 17, 16, 13, 12, 9, 8, 5, 4, 1, 0 and reaches zero
+ten edges early. ``FROZEN`` of leg 2 then rises before the pass has written
+back groups 3 to 7, and a freeze written early in an adapting pass is
+acknowledged too soon.
+
+At the ports this shows only in the time of the acknowledge. A coefficient
+access that follows the acknowledge reaches the core only after the
+acknowledge, the fall of the request, the fall of the acknowledge and the
+next request have all crossed, which takes longer than the ten edges that
+the mutant gains. The partition writes its words back whatever ``FROZEN``
+says. A scratch copy of the new bench with its timing check turned off
+passes with the mutant.
+
+The ``freeze`` run wrote the freeze at 28 offsets after a strobe, on leg k
+mod 4, and held the acknowledge to a bound that puts the last write-back at
+S+20 and counts two ``reg_clk`` flip-flops after it. A scratch copy with the
+bridge of commit 290c7e8 and the mutant on leg 2 fails the committed bench
+at offsets 2 and 6, with the acknowledge 20 ns before that bound::
+
+    BENCH FAIL at 91063.170 ns (core edge 12526): DR-6: freeze of leg 2 acknowledged at 78713.170 ns, before 78733.170 ns, the earliest after its pass's last write-back
+
+The second sample adds one ``reg_clk`` cycle to every acknowledge, which
+puts the mutant's acknowledge on the bound, so the check passed.
+
+The run keeps that sweep and adds one on each leg in turn, with the freeze
+written 0 to 23 cycles after a strobe (96 writes, task ``freeze_in_slot``).
+Right after the acknowledge the bench reads the whole of group 7, the last
+word that the pass writes back, then ``LEG_STATUS`` and one pair of each
+other word, and compares them with the model after that pass's update. The
+pair moves with the offset, so each leg's sweep reads every pair of the
+set. Where the freeze can come before the pass starts (offsets below 10),
+the reads decide between the words before and after the update. The
+acknowledge is then timed against the pass's own last write-back. Group 7
+is written back at T+19 and ``cnv_valid`` rises after T+25, so that
+write-back lies six edges before the strobe's ``cnv_valid``, which the bench
+now records. ``reg_ack`` can rise no earlier than the third ``reg_clk`` edge
+from that edge, after the two synchronizer stages and the ``reg_ack``
+register. The check applies where the read-back shows that the pass changed
+the set, which it did for all 96 writes. No earlier check was changed.
+
+On the RTL as it stands every leg keeps 20 ns, the second-sample cycle::
+
+    DR-6 slot sweep: leg 2 done, least acknowledge margin 20.0 ns
+    test freeze done at 840.1 us after 115563 core cycles
+    BENCH PASS
+
+A scratch copy of the RTL with the mutant on leg 2 alone fails at offsets 0
+to 9 and 11 of leg 2 (with ``+max_errors=500``), 20 to 60 ns early. The
+mutant run of sign-off gives the same first line::
+
+    BENCH FAIL at 494003.770 ns (core edge 67951): DR-6: freeze of leg 2 in slot 0 acknowledged at 489993.170 ns, before 490053.170 ns, the earliest after the last write-back at 489994.365 ns
+
+``signoff run signoff/mythen_ec.toml --only
+lock,design,bench,coverage,mutants -j 3`` with its own ``--out`` folder, on
+the RTL of commit ec9f6cd with the new bench::
+
+    PASS  bench        16 of 16 items passed, 74 s
+    PASS  coverage     3 of 3 items passed, 74 s
+    PASS  mutants      2 of 2 items passed, 214 s
+        note: survivor 3 (all): rtl/ec_sign_store.sv:44: u_signs.tag[46] inverted (Yosys's $dff, pin Q, bit 1 of 3)
+        note: survivor 24 (all): rtl/mythen_leg.sv:166: 'access_pair[PAIR_BITS-1:1] == s' stuck at 1 in 'access_grant & (access_pair[PAIR_BITS-1:1] == s)', in the logic of u_leg2.gen_sram[1].selected
+        note: survivor 98 (control): rtl/ec_reg_bridge.sv:113: 'request_next && !request' stuck at 0, in the logic of u_reg_bridge.ack_low
+        note: survivor 101 (control): rtl/leg_sequencer.sv:76: 'read_issue & start' inverted as the condition of 'if (read_issue & start) begin', in the logic of u_leg0.u_sequencer.pass_step
+
+    all      93.333 % (at least 85), 28 of 30 caught (0 others proved equivalent, 1 set aside)
+    control  90 % (at least 70), 18 of 20 caught (1 others proved equivalent, 1 set aside)
+
+Its mutants.csv gives mutant 103 as caught by ``test=freeze,seed=9``. The
+bench at 16 lanes ran through ``signoff/mythen_ec_lanes16.toml``, the
+command that ``make bench-lanes16`` runs, with its own ``--out`` folder and
+the package copy that the target writes. It passed 16 of 16 items, and its
+``freeze`` run ended at 1002.4 us with 20 ns of least margin on every leg.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Commit ec9f6cd
+     - New ``freeze`` run
+   * - Top, mutants of all modules
+     - 28 of 30
+     - 28 of 30
+   * - Top, control mutants
+     - 17 of 20
+     - 18 of 20
+   * - Survivor 103
+     - survives
+     - caught by ``freeze``
+   * - Bench items
+     - 16 of 16
+     - 16 of 16
+   * - Lines and branches
+     - 436 of 436, 205 of 205
+     - 436 of 436, 205 of 205
+   * - ``freeze`` run, simulated time at 12 lanes
+     - 407.6 us
+     - 840.1 us
+   * - ``freeze`` run, Verilator wall time at 12 lanes
+     - 0.110 s
+     - 0.181 s
+   * - Bench at 16 lanes
+     - not run
+     - 16 of 16
+
+Not checked
+~~~~~~~~~~~
+
+``gatesim`` was not run with the new bench. The mutant copy and the copy
+with the older bridge are scratch copies outside the repository. The bound
+rests on the latency table of the plan: a change to the stages between the
+write-back of group 7 and ``cnv_valid`` must change
+``VALID_AFTER_WRITE_BACK`` in the bench with it.

@@ -13,6 +13,8 @@ module mythen_tb;
   localparam int SETUP_MAX = LEGS * PHASES * 64 + 64;
   localparam int STREAM_MAX = 4096;
   localparam int RESET_WINDOW = 40;
+  localparam int FREEZE_SLOTS = 24;
+  localparam int VALID_AFTER_WRITE_BACK = 6;
 
   // Clocks
 
@@ -224,6 +226,7 @@ module mythen_tb;
         fail($sformatf("cnv_valid without an accepted strobe, clean %s", clean_text(clean)));
       end else begin
         head = expected.pop_front();
+        head.valid_edge = core_edge;
         latency = int'(core_edge - head.at_edge);
         if (!sample_matches(head, clean))
           fail($sformatf("strobe at edge %0d phase %0d: clean %s, expected %s",
@@ -1482,6 +1485,66 @@ module mythen_tb;
     return first_edge + reg_period;
   endfunction
 
+  // Find the earliest reg_ack of a freeze whose pass writes its last word back at this time
+  // The core can raise its acknowledge on that edge at the soonest. The
+  // acknowledge then passes the two synchronizer stages and the reg_ack register.
+  function automatic realtime earliest_ack_after(realtime write_back);
+    realtime first_edge;
+    first_edge = reg_rise_time;
+    while (first_edge - reg_period >= write_back - 0.001) first_edge -= reg_period;
+    while (first_edge < write_back - 0.001) first_edge += reg_period;
+    return first_edge + 2.0 * reg_period;
+  endfunction
+
+  // Freeze one leg in one slot of an adapting pass, then read the pass's words at once
+  // Group 7 is written back at T+19 and cnv_valid rises after T+25, so the
+  // strobe's own cnv_valid gives the edge of the pass's last write-back.
+  task automatic freeze_in_slot(int leg, int slot, inout realtime least_margin);
+    realtime pass_time;
+    realtime freeze_ack;
+    realtime write_back;
+    realtime margin;
+    expected_sample sample;
+
+    set_freeze(leg, 0);
+    @(negedge core_clk);
+    random_strobe(3, sample);
+    pass_time = strobe_time;
+    repeat (slot) @(negedge core_clk);
+    if (slot < 10) model.unsure_last_pass(leg);
+    reg_write_checked(ctrl_address(leg), 1);
+    freeze_ack = ack_rise_time;
+
+    // Read the last word written back first, then the status and one pair of each other word
+    // The pair moves with the slot, so the sweep reads every pair of the set.
+    for (int i = (GROUPS - 1) * LANES / 2; i < PAIRS; i++) reg_read_checked(coef_address(leg, 3, i));
+    reg_read_checked(status_address(leg));
+    for (int g = 0; g < GROUPS - 1; g++)
+      reg_read_checked(coef_address(leg, 3, g * LANES / 2 + slot % (LANES / 2)));
+    if (!model.phase_is_known(leg, 3)) read_set(leg, 3);
+    wait_outputs();
+
+    // Check the acknowledge against the last write-back of an adapting pass
+    if (sample == null || sample.valid_edge == 0) begin
+      fail($sformatf("DR-6 slot sweep: no cleaned sample for the strobe of leg %0d, slot %0d", leg, slot));
+      return;
+    end
+
+    // Pair PAIRS leaves no tap out of the comparison
+    if (!model.newest_pass_changed(leg, PAIRS)) begin
+      $display("DR-6 slot sweep: leg %0d, slot %0d, pass left the taps unchanged, acknowledge not timed", leg, slot);
+      return;
+    end
+    write_back = pass_time + real'(sample.valid_edge - sample.at_edge - VALID_AFTER_WRITE_BACK) * core_period;
+    margin = freeze_ack - earliest_ack_after(write_back);
+    $display("DR-6 slot sweep: leg %0d, slot %0d, reg_ack %0.1f ns after the last write-back, %0.1f ns of margin",
+             leg, slot, freeze_ack - write_back, margin);
+    if (margin < least_margin) least_margin = margin;
+    if (margin < -0.001)
+      fail($sformatf("DR-6: freeze of leg %0d in slot %0d acknowledged at %0.3f ns, before %0.3f ns, the earliest after the last write-back at %0.3f ns",
+                     leg, slot, freeze_ack, earliest_ack_after(write_back), write_back));
+  endtask
+
   task automatic test_freeze();
     int leg;
     int pair;
@@ -1491,6 +1554,7 @@ module mythen_tb;
     logic [31:0] rdata;
     realtime pass_time;
     realtime freeze_ack;
+    realtime least_margin;
     expected_sample sample;
 
     start_resets(0);
@@ -1546,6 +1610,13 @@ module mythen_tb;
         fail($sformatf("DR-6: freeze of leg %0d acknowledged at %0.3f ns, before %0.3f ns, the earliest after its pass's last write-back",
                        leg, freeze_ack, earliest_freeze_ack(pass_time)));
       wait_outputs();
+    end
+
+    // DR-6: freeze in every slot of a pass on each leg
+    for (int l = 0; l < LEGS; l++) begin
+      least_margin = 1.0e6;
+      for (int slot = 0; slot < FREEZE_SLOTS; slot++) freeze_in_slot(l, slot, least_margin);
+      $display("DR-6 slot sweep: leg %0d done, least acknowledge margin %0.1f ns", l, least_margin);
     end
 
     // Gearing of the step

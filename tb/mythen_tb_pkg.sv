@@ -75,6 +75,7 @@ package mythen_tb_pkg;
 
   class expected_sample;
     longint at_edge;
+    longint valid_edge;
     int phase;
     int clean [LEGS];
     int other [LEGS];

@@ -9,12 +9,13 @@ tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
 argument. ``designs/mythen_ec.json`` lists twelve runs (``min_resets`` with
-two seeds). In build U, a ``make signoff`` at commit 7f17ba7
-(runs/signoff7.rst), the sign-off run of each level passed its ``bench``
-check, which ran the first eleven on the RTL at 12 lanes, and its ``gatesim``
-check, which runs the bench on the synthesized and the routed netlists. The
-``stale_ack`` run and the fix of F-3 came after it, and have run on the RTL
-only. ``make bench-lanes16`` runs the same runs at 16 lanes within
+two seeds). In build Y, a ``make signoff`` at commit ec9f6cd
+(runs/signoff8.rst), the sign-off run of each level passed its ``bench``
+check, which runs them on the RTL at 12 lanes, and its ``gatesim`` check,
+which runs the bench on the synthesized and the routed netlists. The
+``freeze`` run's sweep on every leg came after it (commit 13afd1c) and
+passed both checks at both levels on build Y's layout in ``signoff run
+--only`` runs. ``make bench-lanes16`` runs the same runs at 16 lanes within
 ``make ci``.
 
 Review of the plan
@@ -224,4 +225,7 @@ Faults found in the flow
        (runs/mutant_proofs.rst). The skew case of the first fix was found by
        the same formal harness with timed clock edges and a late tag, and
        shown in simulation with delays on the crossing nets, which the bench
-       cannot apply (runs/mutant_proofs.rst).
+       cannot apply. On the bridge of commit ec9f6cd the formal check
+       ``reg_answer`` is proved, and the delayed simulation passes at every
+       setting that failed before (runs/mutant_proofs.rst). Build Y signed
+       off that commit's layout (runs/signoff8.rst).

@@ -247,7 +247,7 @@ The register port uses a four-phase handshake on ``reg_clk``. You raise
 ``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four
 until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. You
 then lower ``reg_req`` and must wait for ``reg_ack`` to fall before you raise
-the next request. An access takes about 12 ``reg_clk`` cycles, longer for a
+the next request. An access takes about 13 ``reg_clk`` cycles, longer for a
 freeze that waits for a pass to finish. Input and output delays are 8 ns (40%
 of the ``reg_clk`` period).
 

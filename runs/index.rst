@@ -314,6 +314,24 @@ run did not reach that figure.
      - 2 (top)
      - 0
      - -
+   * - ``signoff8.rst``, build W (clean), both levels
+     - 290c7e8
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
+     - +0.283 (leg), +0.237 (top), extracted
+     - 0
+     - +0.032 (leg), +0.069 (top)
+     - 52 (leg), 2 (top)
+     - 0
+     - 317,411 (leg), 301,884 (top)
+   * - ``signoff8.rst``, build Y, top with the second-sample acknowledge compare, partition stages reused from build W
+     - ec9f6cd
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
+     - +0.283 (leg), +0.184 (top), extracted
+     - 0
+     - +0.032 (leg), +0.003 (top)
+     - 52 (leg), 1 (top)
+     - 0
+     - 317,411 (leg), 303,034 (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
@@ -322,6 +340,7 @@ strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
 ``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, ``signoff6.rst`` builds S, R2 and T and the
 top route's slow patch, ``signoff7.rst`` build U with bare synchronizer nets,
+``signoff8.rst`` builds W and Y,
 ``synchronizer.rst`` the synchronizers' MTBF, ``mutant_proofs.rst`` the
 formal checks of the mutant survivors, ``stale_ack.rst`` fault F-3 and its
 fix, and

@@ -67,3 +67,14 @@ Not checked
   computed, since it needs the routed slack of its first stage.
 * The formal harness of runs/mutant_proofs.rst was not rerun on the fixed
   bridge.
+
+Later runs
+----------
+
+The fix above was signed off in build W (runs/signoff8.rst), and the MTBF
+of ``u_ack_tag_sync`` is in ``make mtbf``. The formal harness, rerun on this
+bridge with clock edges placed in time and the tag crossing up to a core
+period later than the acknowledge, found ``reg_ack`` for a request that the
+core had not finished (runs/mutant_proofs.rst). Commit ec9f6cd therefore
+compares the tag only on the second sample of a high acknowledge, and build
+Y signed off that commit. ``stale_ack`` passes on it.

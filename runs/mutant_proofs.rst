@@ -781,5 +781,6 @@ Not checked
 - The loose register port checks (``reg_ack_low``, ``pdr`` and the other
   tasks without ``SPEC_CLOCKS``) assume a slower or equal ``reg_clk`` with
   at least two core edges per cycle and set no upper bound on that count.
-- ``make ci`` and ``signoff`` were not run, and no RTL, test or flow file
-  was changed.
+- The formal runs changed no RTL, test or flow file themselves. The RTL
+  change that they led to (commit ec9f6cd) and the ``signoff`` runs on it
+  are recorded in runs/signoff8.rst and runs/mutants.rst.

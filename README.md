@@ -50,7 +50,8 @@ synchronizers can still take the acknowledge and its tag on different
 edges, within the 7.27 ns bound on paths between the clocks, and raise
 `reg_ack` for a request that the core had not finished. The bridge now
 compares the tag only on the second sample of a high acknowledge. The same
-check proves that no such `reg_ack` remains (runs/mutant_proofs.rst).
+check proves that no such `reg_ack` remains, within its model of the
+crossings (runs/mutant_proofs.rst).
 
 The `freeze` run was extended after build Y (commit 13afd1c), because the
 extra `reg_clk` cycle let a control mutant through its old bound. On build
@@ -180,8 +181,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 5 minutes (302 s) on 15 cores in a fresh clone
-at commit 93dd41a, with an empty HOME.
+on both levels. It passed in 5 minutes (283 s) on 15 cores in a fresh clone
+at commit c357f7c, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat

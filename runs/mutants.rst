@@ -531,7 +531,8 @@ the package copy that the target writes. It passed 16 of 16 items, and its
 Not checked
 ~~~~~~~~~~~
 
-``gatesim`` was not run with the new bench. The mutant copy and the copy
+``gatesim`` ran the new bench later, on build Y's netlists at both levels
+(runs/signoff8.rst), and passed. The mutant copy and the copy
 with the older bridge are scratch copies outside the repository. The bound
 rests on the latency table of the plan: a change to the stages between the
 write-back of group 7 and ``cnv_valid`` must change

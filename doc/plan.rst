@@ -292,8 +292,13 @@ The core changes the returned tag only on the edge that raises its
 acknowledge, but a short acknowledge of an access repeated after a core
 reset can still be crossing when the core answers the next request. The
 register side therefore takes the tag through its own ``mythen_sync`` beside
-the acknowledge's and matches an acknowledge only with the tag of the same
-sample.
+the acknowledge's. The two paths differ by up to the 7.27 ns bound below,
+and either first stage can resolve late, so the two synchronizers can take
+the change on different ``reg_clk`` edges. An acknowledge is therefore
+matched only on its second high sample, with the tag of that sample. By
+then the tag has been stable at its synchronizer's input for a full
+``reg_clk`` period, which is longer than the bound. This costs one
+``reg_clk`` cycle in every access.
 
 Every path between the two clocks is bounded by ``set_max_delay`` of one core
 period in both directions. The request synchronizer adds at least two core

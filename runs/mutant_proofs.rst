@@ -767,6 +767,35 @@ Not checked in this part:
   The sign-off run of the same commit is in runs/mutants.rst.
 - The scratch delays are fixed for a whole run and are chosen values.
 
+The whole table at commit eeeb4c9
+---------------------------------
+
+``python3 formal/mutants/run_proofs.py --jobs 4`` ran every check once on
+the RTL of commit ec9f6cd, from 01:07 to 01:38 (31 minutes), and exited
+with 1, because the two register port checks with clocks looser than the
+specification's are refuted. Every other check gave its expected result::
+
+    sign_tag             kind               proved      ec_sign_store.sv, tag bit 1 of entry 15 inverted at Q
+    leg_select           kind               proved      mythen_leg.sv, SRAM 1 selected by every coefficient access
+    leg_enable           kind               proved      mythen_leg.sv, gen_sram[0].enable stuck at 1
+    reg_ack_low          pdr                refuted     ec_reg_bridge.sv, clear of ack_low stuck at 0
+    reg_ack_low_spec     pdr_spec           refuted     ec_reg_bridge.sv, clear of ack_low stuck at 0, 2 or 3 core edges a reg_clk cycle
+    reg_ack_low_time     pdr_time           proved      ec_reg_bridge.sv, clear of ack_low stuck at 0, edges 7.27 and 20 ns apart
+    reg_ack_low_aligned  pdr_aligned        proved      the same, with the acknowledge and its tag taken from one core edge
+    reg_answer           pdr_answer         proved      ec_reg_bridge.sv as it is, reg_ack only for a request that the core answered
+    reg_answer_aligned   pdr_answer_aligned proved      the same, with the acknowledge and its tag taken from one core edge
+    reg_port_same        pdr_spec           proved      harness of reg_ack_low_spec, original against original
+    reg_port_cover       cover_spec         reached     harness of reg_ack_low_spec reaches reg_ack and a stale acknowledge
+    reg_ack_low_modes    pdr_time_modes     proved      the same as reg_ack_low_time, in functional and test mode
+    reg_answer_modes     pdr_answer_modes   proved      the same as reg_answer, in functional and test mode
+    reg_stale_once       pdr_stale          proved      edges 7.27 and 20 ns apart, a late acknowledge taken on one reg_clk sample at most
+    seq_step             kind               proved      leg_sequencer.sv, pass_step loaded on every edge but the start
+    result_order         pdr                proved      assumption of sign_tag: every result answers a pass of the same reset period
+    control_done         bmc                refuted     leg_sequencer.sv, estimate done after the first group (control)
+
+The partition checks took 897 to 958 seconds each, four at a time, and
+``reg_ack_low_time`` 616 seconds.
+
 Not checked
 -----------
 

@@ -213,7 +213,7 @@ stage took 2 hours 10 minutes in builds R and S (see the open items).
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
 | `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (the partition's is, the top keeps `5_route`) |
 | `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst) |
-| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, not timed as a whole (single checks take 1 s to 17 minutes); exits 1 unless every check gives its expected result, which two loose-clock checks do not (runs/mutant_proofs.rst) |
+| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, 31 minutes on four processes; exits 1 unless every check gives its expected result, which two loose-clock checks do not (runs/mutant_proofs.rst) |
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |

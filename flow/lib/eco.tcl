@@ -19,6 +19,16 @@ foreach corner $kit(corners) {
   }
   read_spef -corner $corner $spef
 }
+# Time the hold of the ports that another mode times
+# The func SDC leaves the hold of some inputs out, but the shift mode times it, and the
+# flow repairs func only. The exception is lifted here, in the flow's timer alone and before
+# the slacks are first read, so that hold repair covers those paths too and the comparison
+# below reads both sides alike; the sign-off SDC is unchanged.
+if {[info exists eco(hold_from_ports)]} {
+  unset_path_exceptions -hold -from [get_ports $eco(hold_from_ports)]
+  puts "5_2_eco: hold timed from $eco(hold_from_ports) for repair"
+}
+
 report_slack 5_2_eco_before current
 report_hold 5_2_eco_before
 

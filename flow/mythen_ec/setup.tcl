@@ -134,9 +134,14 @@ set grt(rounds) 4
 # Timing ECO on the routed database
 set eco(hold_margin) 0.05
 set eco(max_buffer_percent) 2
+# core_rst_n has no hold check in func (a synchronizer input), but the shift mode times
+# its removal at the reset synchronizer's first stage, and build Y met it by only 0.003 ns
+# at the fast corner (runs/signoff8.rst). The ECO repairs its hold against the func input
+# delay, which equals the shift mode's (0.0 ns at the mean clock arrival).
+set eco(hold_from_ports) {core_rst_n}
 # The database that the final stage, and with it the hand-off, is written from: 5_route,
 # or 5_2_eco to hand off the ECO's result
-set final(source) 5_route
+set final(source) 5_2_eco
 
 # Routing
 set route(fill_cells) {sg13g2_fill_1 sg13g2_fill_2}

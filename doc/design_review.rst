@@ -162,12 +162,24 @@ Second review of the plan
      - medium
      - A one-bit request tag is returned with the acknowledge, and the
        register side accepts an acknowledge only for the request that is
-       high, after it has seen the acknowledge low. The register side
-       collects low samples of ``reg_req`` during its own reset, so a request
-       in the first cycle after the release is served.
+       high, after it has seen the acknowledge low, and only on an edge where
+       ``reg_req`` itself is high. The registered request is one edge old, so
+       without that last condition a repeated acknowledge was taken on the
+       edge that first sampled ``reg_req`` low and answered the next request.
+       The held fields load only on the edge that raises a request, so a
+       register reset in the first cycle of a request cannot let the bus into
+       them while the core copies them. The register side collects low
+       samples of ``reg_req`` during its own reset, so a request in the first
+       cycle after the release is served.
      - Bench run ``handshake`` passes, with a core reset while ``reg_ack`` is
-       high and a new request 1 to 4 cycles later. Bench run ``reg_reset``
-       passes, with a request in the first cycle after the release.
+       high and a new request 1 to 4 cycles later. Bench run ``stale_ack``
+       ends with 90 sequences whose request is held 3 to 11 cycles past its
+       acknowledge through a core reset and then followed at once by the next
+       request, and bench run ``reg_reset`` ends with 28 writes withdrawn by
+       ``reg_rst_n`` in their first cycle with other fields on the bus. Both
+       failed on the bridge of commit 22d325c and pass on that of commit
+       40146c4 (runs/reg_bridge_faults.rst). Bench run ``reg_reset`` also
+       passes with a request in the first cycle after the release.
 
 Faults found in the flow
 ------------------------

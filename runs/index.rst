@@ -343,7 +343,8 @@ top route's slow patch, ``signoff7.rst`` build U with bare synchronizer nets,
 ``signoff8.rst`` builds W and Y,
 ``synchronizer.rst`` the synchronizers' MTBF, ``mutant_proofs.rst`` the
 formal checks of the mutant survivors, ``stale_ack.rst`` fault F-3 and its
-fix, and
+fix, ``reg_bridge_faults.rst`` the bench checks for the two register-bridge
+faults after resets, and
 ``repeat.rst`` where the builds stopped repeating and how they were made to
 repeat. ``rebudget.rst`` moves the partition's port budgets once.
 ``flat_timing.rst`` (flat timing of the placed and first routed levels),

@@ -15,6 +15,8 @@ module mythen_tb;
   localparam int RESET_WINDOW = 40;
   localparam int FREEZE_SLOTS = 24;
   localparam int VALID_AFTER_WRITE_BACK = 6;
+  localparam int ACCESS_LIMIT = 16;
+  localparam int FREEZE_WAIT_LIMIT = 8;
 
   // Clocks
 
@@ -137,6 +139,22 @@ module mythen_tb;
   logic previous_ack;
   logic [31:0] previous_rdata;
   bit host_saw_ack;
+
+  bit request_freezes;
+  int reset_events;
+  realtime last_release_time;
+  bit timing;
+  bit timing_acked;
+  bit timing_quiet;
+  bit timing_freezes;
+  bit timing_request_seen;
+  longint timing_start;
+  logic [11:0] timing_address;
+  int timing_resets;
+  int access_count;
+  int access_max;
+  int freeze_access_count;
+  int freeze_access_max;
 
   logic request_seen;
   realtime strobe_time;
@@ -281,6 +299,12 @@ module mythen_tb;
         acked_request = requests;
         acked_core_resets = core_resets;
         acked_reg_resets = reg_resets;
+
+        // Give an acknowledge still crossing at a core reset to the access that the reset cut
+        // Such an acknowledge raises reg_ack no later than 62 ns after
+        // core_rst_n falls, and a repeated access after a reset of minimum
+        // length no sooner than 120 ns after it.
+        if (core_resets > 0 && $realtime - core_reset_time < 4.0 * reg_period) acked_core_resets = core_resets - 1;
       end
       if (!reg_ack && previous_ack && request_seen && acked_core_resets == core_resets &&
           acked_reg_resets == reg_resets)
@@ -299,6 +323,58 @@ module mythen_tb;
     #0.1;
     if (checking && reg_ack !== 1'b0) fail("reg_ack did not fall when reg_rst_n was asserted");
   end
+
+  // Note every reset, so that access timing leaves out accesses near one
+  always @(negedge core_rst_n or negedge reg_rst_n) reset_events++;
+
+  always @(posedge core_rst_n or posedge reg_rst_n) last_release_time = $realtime;
+
+  // Time an access from the reg_clk edge that first samples its request to the fall of reg_ack
+  // The bounds are held only at the rated clocks or faster, since a slower
+  // core_clk stretches the core's part of the access.
+  task automatic time_access(bit freezing, int cycles);
+    bit rated_clocks;
+    rated_clocks = core_period <= 7.275 && reg_period <= 20.0;
+    if (freezing) begin
+      freeze_access_count++;
+      if (cycles > freeze_access_max) freeze_access_max = cycles;
+      if (rated_clocks && cycles > ACCESS_LIMIT + FREEZE_WAIT_LIMIT)
+        fail($sformatf("freeze of an adapting leg took %0d reg_clk cycles, more than %0d",
+                       cycles, ACCESS_LIMIT + FREEZE_WAIT_LIMIT));
+    end else begin
+      access_count++;
+      if (cycles > access_max) access_max = cycles;
+      if (rated_clocks && cycles > ACCESS_LIMIT)
+        fail($sformatf("access to %03h took %0d reg_clk cycles, more than %0d", timing_address, cycles, ACCESS_LIMIT));
+    end
+  endtask
+
+  // Follow each access that the host ends as soon as it sees reg_ack
+  task automatic follow_access();
+    if (request_seen && !timing_request_seen) begin
+      timing = 1;
+      timing_acked = 0;
+      timing_start = reg_edge;
+      timing_resets = reset_events;
+      timing_quiet = core_rst_n && reg_rst_n && $realtime - last_release_time >= 5.0 * reg_period;
+      timing_freezes = request_freezes;
+      timing_address = reg_addr;
+    end else if (timing && !timing_acked) begin
+      if (reg_ack) timing_acked = 1;
+      else if (!request_seen) timing = 0;
+    end else if (timing) begin
+      if (request_seen) begin
+        timing = 0;
+      end else if (!reg_ack) begin
+        if (timing_quiet && timing_resets == reset_events)
+          time_access(timing_freezes, int'(reg_edge - timing_start));
+        timing = 0;
+      end
+    end
+    timing_request_seen = request_seen;
+  endtask
+
+  always @(negedge reg_clk) follow_access();
 
   // Resets
 
@@ -466,6 +542,7 @@ module mythen_tb;
     reg_req = 1;
     requests++;
     request_edge = reg_edge;
+    request_freezes = write && model.freezes_adapting_leg(addr, data);
   endtask
 
   task automatic scramble_fields();
@@ -911,6 +988,69 @@ module mythen_tb;
 
   // Register reset in mid-traffic and DR-3 on the register side
 
+  localparam logic [31:0] WITHDRAWN_STEP = 32'h00C9_735D;
+
+  // Read every control register and compare it with the model
+  task automatic check_every_register(string text);
+    logic [11:0] addresses [$];
+    logic [31:0] rdata;
+
+    addresses = '{ADDR_ID, ADDR_DROPPED};
+    for (int l = 0; l < LEGS; l++) begin
+      addresses.push_back(ctrl_address(l));
+      addresses.push_back(step_address(l));
+      addresses.push_back(status_address(l));
+    end
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], rdata);
+      if (rdata != model.read(addresses[i]))
+        fail($sformatf("%s: %03h reads %08h, expected %08h", text, addresses[i], rdata, model.read(addresses[i])));
+    end
+  endtask
+
+  // Withdraw a LEG_STEP write by reg_rst_n in its first cycle
+  // The write is raised for the reg_clk edge whose next core_clk edge comes
+  // core_low to core_high ns later, and reg_rst_n falls reset_delay ns after
+  // that edge. During the reset the bus carries a write of 0 to LEG_CTRL of
+  // the same leg, which no request carries.
+  task automatic withdrawn_write(int leg, real core_low, real core_high, real reset_delay, logic [31:0] value);
+    realtime edge_time;
+    real delay;
+    logic [31:0] old_value;
+    logic [31:0] rdata;
+    string text;
+
+    // Find the edge with the core_clk delay asked for
+    do begin
+      @(negedge reg_clk);
+      edge_time = $realtime + reg_period / 2.0;
+      delay = core_period - (edge_time - core_rise_time);
+      delay = delay - core_period * $floor(delay / core_period);
+    end while (reg_ack !== 1'b0 || delay < core_low || delay >= core_high);
+    text = $sformatf("LEG_STEP %0d write withdrawn by reg_rst_n %0.2f ns after the edge, core_clk %0.2f ns after it",
+                     leg, reset_delay, delay);
+
+    old_value = model.read(step_address(leg));
+    drive_request(1, step_address(leg), value);
+    @(posedge reg_clk);
+    #(reset_delay);
+    reg_rst_n = 0;
+    reg_resets++;
+    reg_req = 0;
+    reg_write = 1;
+    reg_addr = ctrl_address(leg);
+    reg_wdata = 0;
+    #(4 * reg_period);
+    reg_rst_n = 1;
+
+    // The withdrawn write may be done or not, and nothing else may change
+    reg_read(step_address(leg), rdata);
+    if (rdata != value && rdata != old_value)
+      fail($sformatf("%s: LEG_STEP %0d reads %08h, expected %08h or %08h", text, leg, rdata, value, old_value));
+    model.write(step_address(leg), rdata);
+    check_every_register(text);
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] rdata;
     logic [31:0] old_value;
@@ -919,6 +1059,7 @@ module mythen_tb;
     bit done;
     bit hold;
     real offset;
+    real delays [4];
 
     start_resets(0);
     load_phase(0, 2048);
@@ -1016,6 +1157,18 @@ module mythen_tb;
     read_phase(0);
     read_phase(1);
     read_pairs(3, 5, 16);
+
+    // Register reset in the first cycle of a write
+    // The core copies the fields after the next reg_clk edge only where its
+    // first core_clk edge comes more than 20 - 2 * 7.27 = 5.46 ns after the
+    // reg_clk edge, so three of the four delays lie in that band.
+    delays = '{3.4, 5.6, 6.2, 6.8};
+    foreach (delays[d]) begin
+      $display("withdrawn write: core_clk %0.1f to %0.1f ns after the reg_clk edge", delays[d], delays[d] + 0.4);
+      for (int k = 0; k < 7; k++)
+        withdrawn_write((d + k + 2) % LEGS, delays[d], delays[d] + 0.4, (k == 6) ? 19.5 : 7.3 + 2.0 * k,
+                        WITHDRAWN_STEP ^ {8'd0, 8'(d * 7 + k), 16'd0});
+    end
   endtask
 
   // DR-3 on the core side and a new request after a core reset
@@ -1208,6 +1361,68 @@ module mythen_tb;
     else check_read_value(addr, rdata);
   endtask
 
+  // Cut a request by a core reset, hold it past reg_ack, then raise the next at once
+  // The core repeats the cut access while the request stays high. The next
+  // request is raised in the cycle after the edge that samples reg_req low,
+  // which the handshake allows because reg_ack was low as reg_req fell, so the
+  // repeated access's acknowledge can be crossing just then.
+  task automatic held_request_sequence(bit write, int leg, int offset, int hold);
+    string kind;
+    logic [11:0] next_addr;
+    logic [31:0] next_data;
+    logic [31:0] rdata;
+    bit done;
+    string text;
+
+    kind = write ? "FREEZE write of leg" : "read of LEG_STEP";
+    text = $sformatf("%s %0d, core reset %0d core cycles after it rose, request held %0d cycles past reg_ack",
+                     kind, leg, offset, hold);
+    next_addr = write ? coef_address(leg, 7, offset % PAIRS) : ADDR_ID;
+    next_data = write ? random_pair(30000) : 0;
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+    if (write) drive_request(1, ctrl_address(leg), 1);
+    else drive_request(0, step_address(leg), 0);
+
+    fork
+      begin
+        repeat (offset) @(posedge core_clk);
+        #0.4;
+        assert_core_reset();
+        #(8 * core_period);
+        release_core_reset();
+      end
+
+      begin
+        wait_ack(rdata, done);
+        repeat (hold) @(negedge reg_clk);
+        reg_req = 0;
+        if (reg_ack !== 1'b0) wait_ack_low();
+
+        // Raise the next request in the next cycle
+        @(negedge reg_clk);
+        drive_request(write, next_addr, next_data);
+        wait_ack(rdata, done);
+        reg_req = 0;
+        scramble_fields();
+        wait_ack_low();
+      end
+    join
+
+    // Check the next access against its own request
+    if (!done) begin
+      fail({"held request: no reg_ack for the next access after a ", text});
+    end else if (ack_cycles < 2) begin
+      fail($sformatf("held request: reg_ack %0d cycle after the request to %03h rose, after a %s",
+                     ack_cycles, next_addr, text));
+    end else if (write) begin
+      model.write(next_addr, next_data);
+      reg_read_checked(next_addr);
+    end else if (rdata != ID_VALUE) begin
+      fail($sformatf("held request: read of ID returned %08h after a %s", rdata, text));
+    end
+  endtask
+
   task automatic test_stale_ack();
     int count;
 
@@ -1227,6 +1442,23 @@ module mythen_tb;
       end
     end
     $display("stale acknowledge: %0d sequences", count);
+
+    // Sweep the core reset and the time reg_req is held past reg_ack
+    // Each cycle of hold moves the repeated acknowledge's arrival by 20 / 7.27
+    // = 2.75 core cycles of reset offset, and a hold of h cycles meets it with a
+    // reset about 2.75 h - 3 core cycles into the access. The sweep takes five
+    // offsets around that line rather than the whole plane.
+    count = 0;
+    for (int w = 0; w < 2; w++) begin
+      if (w == 0) $display("held request: read of LEG_STEP, then a read of ID at once");
+      else $display("held request: FREEZE write, then a coefficient write at once");
+      for (int hold = 3; hold <= 11; hold++)
+        for (int offset = (11 * hold) / 4 - 5; offset < (11 * hold) / 4; offset++) begin
+          held_request_sequence(w, (offset + hold) % LEGS, offset, hold);
+          count++;
+        end
+    end
+    $display("held request: %0d sequences", count);
     check_reset_registers();
   endtask
 
@@ -1979,6 +2211,15 @@ module mythen_tb;
     previous_ack = 0;
     previous_rdata = 0;
     host_saw_ack = 0;
+    request_freezes = 0;
+    reset_events = 0;
+    last_release_time = 0;
+    timing = 0;
+    timing_request_seen = 0;
+    access_count = 0;
+    access_max = 0;
+    freeze_access_count = 0;
+    freeze_access_max = 0;
 
     core_rst_n = 0;
     reg_rst_n = 0;
@@ -2025,6 +2266,8 @@ module mythen_tb;
     endcase
 
     check_model();
+    $display("register access: %0d timed, longest %0d reg_clk cycles; %0d freezes of an adapting leg, longest %0d",
+             access_count, access_max, freeze_access_count, freeze_access_max);
     $display("test %s done at %0.1f us after %0d core cycles", test_name, $realtime / 1000.0, core_edge);
     finish_bench();
   end

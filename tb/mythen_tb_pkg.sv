@@ -384,6 +384,12 @@ package mythen_tb_pkg;
       end
     endfunction
 
+    // Tell whether a write sets FREEZE of a leg that adapts
+    function bit freezes_adapting_leg(logic [11:0] addr, logic [31:0] data);
+      if (addr < 12'h810 || addr >= 12'h820 || addr[1:0] != 2'd0 || !data[0]) return 0;
+      return !freeze[int'(addr[3:2])];
+    endfunction
+
     function void set_tap(int leg, int phase, int tap, int value);
       int group;
       group = tap / LANES;

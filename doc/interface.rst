@@ -31,7 +31,7 @@ Top-level ports
    * - ``reg_clk``
      - in
      - 
-     - Register clock, 50 MHz, asynchronous to ``core_clk``
+     - Register clock, at most 50 MHz, asynchronous to ``core_clk``
    * - ``reg_rst_n``
      - in
      - async
@@ -83,7 +83,8 @@ Top-level ports
    * - ``reg_rdata[31:0]``
      - out
      - reg
-     - Read data, valid while ``reg_ack`` is high
+     - Read data, valid while ``reg_ack`` is high. With the acknowledge of a
+       write it carries no meaning.
    * - ``scan_en``
      - in
      - 
@@ -168,14 +169,16 @@ an adapting leg writes every word back, changed or not.
 
 The step of each leg starts at ``START`` when ``LEG_STEP`` is written or the
 core is reset. After every ``INTERVAL`` accepted strobes during which the leg
-adapts, the step moves one toward ``FINAL`` and then stays there. With
-``INTERVAL`` = 0 the step stays at ``START``.
+adapts, the step moves one toward ``FINAL`` and then stays there. The strobe
+after the ``INTERVAL``-th uses the moved step. With ``INTERVAL`` = 0 the step
+stays at ``START``.
 
 Register map
 ------------
 
 Addresses are word addresses. Every access is acknowledged. Reads of
-unassigned addresses return 0, and writes to them are dropped. Each access has
+unassigned addresses return 0, and writes to them are dropped. Bits that the
+table does not name read 0 and ignore writes. Each access has
 the same effect when it is repeated, so a request that the core executes twice
 after a reset leaves the same state.
 
@@ -244,12 +247,15 @@ Register port
 -------------
 
 The register port uses a four-phase handshake on ``reg_clk``. You raise
-``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all four
-until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is high. You
-then lower ``reg_req`` and must wait for ``reg_ack`` to fall before you raise
-the next request. An access takes about 13 ``reg_clk`` cycles, longer for a
-freeze that waits for a pass to finish. Input and output delays are 8 ns (40%
-of the ``reg_clk`` period).
+``reg_req`` with ``reg_write``, ``reg_addr`` and ``reg_wdata`` and hold all
+four until ``reg_ack`` rises. ``reg_rdata`` is valid while ``reg_ack`` is
+high. You then lower ``reg_req`` and must wait for ``reg_ack`` to fall before
+you raise the next request. ``reg_ack`` never rises while ``reg_req`` is low.
+An access takes at most 16 ``reg_clk`` cycles from the rise of ``reg_req`` to
+the fall of ``reg_ack`` if you lower ``reg_req`` as soon as ``reg_ack`` is
+high, and a freeze that waits for a pass up to 8 more, with both clocks at
+their rated frequencies. Input and output delays are 8 ns (40% of the
+``reg_clk`` period).
 
 The request crosses to the core domain through a two-stage synchronizer, and
 the acknowledge crosses back through another. Address, data and write enable
@@ -274,8 +280,9 @@ minimum length.
    * - ``core_rst_n``
      - 8 ``core_clk`` cycles
      - The control state of both levels, the transmit history and the sign
-       stores. ``FREEZE`` is set, the steps return to their reset values and
-       the slot parity restarts. The coefficients stay as they are. Datapath
+       stores. ``FREEZE`` is set, ``LEG_STEP`` and the current steps return to
+       their reset values, ``DROPPED`` and ``REFUSED`` are cleared, and the
+       slot parity restarts. The coefficients stay as they are. Datapath
        pipeline registers are not cleared, because no output shows them
        without a valid.
    * - ``reg_rst_n``
@@ -326,8 +333,9 @@ Outcomes where requests meet
      - Ignored, not counted.
    * - ``core_rst_n`` during a pass
      - The pass stops. Each write-back either completes or is not issued. No
-       ``cnv_valid`` is produced for strobes whose pass was cut. Coefficients
-       keep their values.
+       ``cnv_valid`` is produced for strobes whose pass was cut.
+       ``cnv_valid`` can still rise on the first two ``core_clk`` edges after
+       ``core_rst_n`` falls, and not later. Coefficients keep their values.
    * - ``core_rst_n`` during a register access
      - The core drops the access. Where the request is still high after the
        reset, the core executes it again with the same held fields, and
@@ -348,7 +356,9 @@ Outcomes where requests meet
    * - First access after a reset
      - A request raised in the first ``reg_clk`` cycle after ``reg_rst_n``
        rises, or in the first ``core_clk`` cycle after ``core_rst_n`` rises,
-       is executed normally once both domains are out of reset.
+       is executed normally once both domains are out of reset. A request raised
+       while ``core_rst_n`` is asserted waits, and is executed once both
+       domains are out of reset.
    * - Strobe in the first cycle after ``core_rst_n`` rises
      - Ignored while the synchronizer still holds the core in reset, and
        accepted from the third ``core_clk`` edge after the release.

@@ -14,10 +14,13 @@ flat-timing:
 	python3 scripts/flat_timing.py --leg-out $(FLAT_LEG_OUT) --top-out $(FLAT_TOP_OUT) --jobs $(FLAT_JOBS) --out $(FLAT_OUT)
 
 # Split each partition port's slack between the levels, from flat timing of the sign-off runs
-# Each bus's worst context sets the top's share. The budgets were moved once, from build E2
-# (runs/rebudget.rst); on a later build this shows the split without moving them again.
+# Each bus's worst context sets the top's share. The budgets were moved once, from the first
+# budget by flat timing of build Z (runs/rebudget.rst); on a later build this shows the
+# split without moving them again.
 # core_rst_n is bounded by set_max_delay in functional mode only, and is split like a bus in shift mode.
 REBUDGET_OUT ?= build/rebudget
+# REBUDGET_FIRST=1 records each port's first budget (4.36 ns func, 16.0 ns shift, -min 0) as the one before
+REBUDGET_FIRST ?=
 LEG_TIMING := $(FLAT_LEG_OUT)/timing
 rebudget:
 	python3 scripts/flat_timing.py --leg-out $(FLAT_LEG_OUT) --top-out $(FLAT_TOP_OUT) --modes func,shift --corners slow,fast --jobs $(FLAT_JOBS) --out $(REBUDGET_OUT)/flat
@@ -29,6 +32,7 @@ rebudget:
 	      sta -no_init -no_splash -exit -threads 1 scripts/port_slack.tcl || exit 1; \
 	  done; \
 	  python3 scripts/rebudget.py --mode $$mode --bounded "$$(if [ $$mode = func ]; then echo core_rst_n; fi)" --sdc $(LEG_TIMING)/$$mode/slow_1p08V_125C/effective.sdc \
+	    $(if $(REBUDGET_FIRST),--first "$$(if [ $$mode = func ]; then echo 4.36,0; else echo 16.0,0; fi)") \
 	    --flat $(REBUDGET_OUT)/flat --partition $(REBUDGET_OUT) --out $(REBUDGET_OUT)/budgets_$$mode.csv || exit 1; \
 	done
 

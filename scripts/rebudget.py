@@ -84,10 +84,26 @@ def main():
                         help="the partition's constraints as its sign-off run read them, at the slow corner")
     parser.add_argument("--bounded", default="core_rst_n",
                         help="comma-separated ports that a set_max_delay bounds in place of a budget")
+    parser.add_argument("--first", default="",
+                        help="MAX,MIN: the first budget of every port, recorded as the budget before in place of "
+                             "the constraints' own values")
     parser.add_argument("--out", type=Path, default=Path("build/rebudget/budgets.csv"))
     args = parser.parse_args()
 
     budgets = read_budgets(args.sdc)
+
+    # Count the move from the first budget
+    # The top's share and the partition's limit do not depend on the budget that the runs read,
+    # since the budget and the partition's own slack move together, so only the recorded
+    # budget before changes.
+    first = None
+    if args.first:
+        try:
+            first = tuple(float(value) for value in args.first.split(","))
+        except ValueError:
+            raise Failure(f"unreadable --first '{args.first}'")
+        if len(first) != 2:
+            raise Failure(f"--first takes MAX,MIN, not '{args.first}'")
     flat_slow, alone_slow = read_sides(args.flat, args.partition, args.mode, "slow")
     flat_fast, alone_fast = read_sides(args.flat, args.partition, args.mode, "fast")
 
@@ -141,6 +157,8 @@ def main():
         if len(entry["max"]) > 1 or len(entry["min"]) > 1:
             raise Failure(f"{name}: its bits have different budgets in {args.sdc}")
         before_max, before_min = entry["max"].pop(), entry["min"].pop()
+        if first is not None:
+            before_max, before_min = first
         row.update(max_before=f"{before_max:.2f}", min_before=f"{before_min:.2f}")
         if entry["top"] is None or entry["partition"] is None:
             row.update(max_after=f"{before_max:.2f}", min_after=f"{before_min:.2f}", top_ns="", top_context="",

@@ -29,50 +29,50 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 3.60]
-output_ns = [0.0, 3.90]
+input_ns = [0.0, 3.58]
+output_ns = [0.0, 3.98]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "coef_ack"
 modes = ["func"]
-output_ns = [0.00, 4.95]
+output_ns = [0.00, 5.06]
 
 [[timing.port]]
 name = "coef_addr*"
 modes = ["func"]
-input_ns = [0.00, 4.30]
+input_ns = [0.00, 4.36]
 
 [[timing.port]]
 name = "coef_rdata*"
 modes = ["func"]
-output_ns = [0.00, 4.65]
+output_ns = [0.00, 4.82]
 
 [[timing.port]]
 name = "coef_req"
 modes = ["func"]
-input_ns = [0.00, 3.70]
+input_ns = [0.00, 3.58]
 
 [[timing.port]]
 name = "coef_wdata*"
 modes = ["func"]
-input_ns = [0.00, 4.50]
+input_ns = [0.00, 4.18]
 
 [[timing.port]]
 name = "coef_write"
 modes = ["func"]
-input_ns = [0.00, 3.96]
+input_ns = [0.00, 4.12]
 
 [[timing.port]]
 name = "echo_est*"
 modes = ["func"]
-output_ns = [-0.03, 3.90]
+output_ns = [-0.01, 3.98]
 
 [[timing.port]]
 name = "echo_valid"
 modes = ["func"]
-output_ns = [0.00, 5.19]
+output_ns = [0.00, 5.18]
 
 [[timing.port]]
 name = "scan_en"
@@ -82,27 +82,27 @@ input_ns = [0.00, 4.36]
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.00, 5.09]
+input_ns = [0.00, 5.06]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.00, 5.68]
+output_ns = [0.00, 5.71]
 
 [[timing.port]]
 name = "seq_phase*"
 modes = ["func"]
-input_ns = [0.00, 4.15]
+input_ns = [0.00, 4.27]
 
 [[timing.port]]
 name = "seq_slot"
 modes = ["func"]
-input_ns = [0.00, 3.86]
+input_ns = [0.00, 4.25]
 
 [[timing.port]]
 name = "seq_start"
 modes = ["func"]
-input_ns = [0.00, 4.18]
+input_ns = [0.00, 4.29]
 
 [[timing.port]]
 name = "test_mode"
@@ -112,130 +112,130 @@ input_ns = [0.00, 4.36]
 [[timing.port]]
 name = "upd_enable"
 modes = ["func"]
-input_ns = [0.00, 3.91]
+input_ns = [0.00, 3.83]
 
 [[timing.port]]
 name = "upd_sign*"
 modes = ["func"]
-input_ns = [0.00, 3.80]
+input_ns = [0.00, 4.08]
 
 [[timing.port]]
 name = "upd_step*"
 modes = ["func"]
-input_ns = [0.00, 3.60]
+input_ns = [0.00, 3.85]
 
 [[timing.port]]
 name = "win_filter*"
 modes = ["func"]
-input_ns = [0.00, 3.95]
+input_ns = [0.00, 4.20]
 
 [[timing.port]]
 name = "win_update*"
 modes = ["func"]
-input_ns = [0.00, 4.41]
+input_ns = [0.00, 4.59]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 16.0]
-output_ns = [0.0, 20.27]
+input_ns = [0.0, 16.00]
+output_ns = [0.0, 20.34]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
 [[timing.port]]
 name = "coef_ack"
 modes = ["shift"]
-output_ns = [0.00, 21.31]
+output_ns = [0.00, 21.43]
 
 [[timing.port]]
 name = "coef_addr*"
 modes = ["shift"]
-input_ns = [0.00, 20.66]
+input_ns = [0.00, 20.72]
 
 [[timing.port]]
 name = "coef_rdata*"
 modes = ["shift"]
-output_ns = [0.00, 21.02]
+output_ns = [0.00, 21.18]
 
 [[timing.port]]
 name = "coef_req"
 modes = ["shift"]
-input_ns = [0.00, 20.07]
+input_ns = [0.00, 19.95]
 
 [[timing.port]]
 name = "coef_wdata*"
 modes = ["shift"]
-input_ns = [0.00, 20.87]
+input_ns = [0.00, 20.54]
 
 [[timing.port]]
 name = "coef_write"
 modes = ["shift"]
-input_ns = [0.00, 20.32]
+input_ns = [0.00, 20.49]
 
 [[timing.port]]
 name = "echo_est*"
 modes = ["shift"]
-output_ns = [-0.03, 20.27]
+output_ns = [-0.01, 20.34]
 
 [[timing.port]]
 name = "echo_valid"
 modes = ["shift"]
-output_ns = [0.00, 21.55]
+output_ns = [0.00, 21.54]
 
 [[timing.port]]
 name = "core_rst_n"
 modes = ["shift"]
-input_ns = [0.00, 28.29]
+input_ns = [0.00, 28.26]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.00, 29.64]
+input_ns = [0.00, 29.61]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.00, 29.73]
+output_ns = [0.00, 29.77]
 
 [[timing.port]]
 name = "seq_phase*"
 modes = ["shift"]
-input_ns = [0.00, 20.51]
+input_ns = [0.00, 20.64]
 
 [[timing.port]]
 name = "seq_slot"
 modes = ["shift"]
-input_ns = [0.00, 20.22]
+input_ns = [0.00, 20.61]
 
 [[timing.port]]
 name = "seq_start"
 modes = ["shift"]
-input_ns = [0.00, 20.55]
+input_ns = [0.00, 20.66]
 
 [[timing.port]]
 name = "upd_enable"
 modes = ["shift"]
-input_ns = [0.00, 20.27]
+input_ns = [0.00, 20.20]
 
 [[timing.port]]
 name = "upd_sign*"
 modes = ["shift"]
-input_ns = [0.00, 20.16]
+input_ns = [0.00, 20.44]
 
 [[timing.port]]
 name = "upd_step*"
 modes = ["shift"]
-input_ns = [0.00, 19.96]
+input_ns = [0.00, 20.21]
 
 [[timing.port]]
 name = "win_filter*"
 modes = ["shift"]
-input_ns = [0.00, 20.31]
+input_ns = [0.00, 20.57]
 
 [[timing.port]]
 name = "win_update*"
 modes = ["shift"]
-input_ns = [0.00, 20.77]
+input_ns = [0.00, 20.95]
 
 [[timing.macro_pin]]
 name = ["gen_sram*u_macro/A_DOUT*"]

@@ -26,35 +26,35 @@ set outside [at_mean_arrival core_clk]
 # slack of the bus's worst context evenly between the top and the partition
 # (runs/rebudget.rst). Only echo_est needed a -min below 0.
 set data_inputs [get_ports {win_filter[*] win_update[*] seq_slot seq_start seq_phase[*] upd_enable upd_sign[*] upd_step[*] coef_req coef_write coef_addr[*] coef_wdata[*]}]
-set_input_delay {*}$outside -max 3.95 [get_ports {win_filter[*]}]
-set_input_delay {*}$outside -max 4.41 [get_ports {win_update[*]}]
-set_input_delay {*}$outside -max 3.86 [get_ports seq_slot]
-set_input_delay {*}$outside -max 4.18 [get_ports seq_start]
-set_input_delay {*}$outside -max 4.15 [get_ports {seq_phase[*]}]
-set_input_delay {*}$outside -max 3.91 [get_ports upd_enable]
-set_input_delay {*}$outside -max 3.80 [get_ports {upd_sign[*]}]
-set_input_delay {*}$outside -max 3.60 [get_ports {upd_step[*]}]
-set_input_delay {*}$outside -max 3.70 [get_ports coef_req]
-set_input_delay {*}$outside -max 3.96 [get_ports coef_write]
-set_input_delay {*}$outside -max 4.30 [get_ports {coef_addr[*]}]
-set_input_delay {*}$outside -max 4.50 [get_ports {coef_wdata[*]}]
+set_input_delay {*}$outside -max 4.20 [get_ports {win_filter[*]}]
+set_input_delay {*}$outside -max 4.59 [get_ports {win_update[*]}]
+set_input_delay {*}$outside -max 4.25 [get_ports seq_slot]
+set_input_delay {*}$outside -max 4.29 [get_ports seq_start]
+set_input_delay {*}$outside -max 4.27 [get_ports {seq_phase[*]}]
+set_input_delay {*}$outside -max 3.83 [get_ports upd_enable]
+set_input_delay {*}$outside -max 4.08 [get_ports {upd_sign[*]}]
+set_input_delay {*}$outside -max 3.85 [get_ports {upd_step[*]}]
+set_input_delay {*}$outside -max 3.58 [get_ports coef_req]
+set_input_delay {*}$outside -max 4.12 [get_ports coef_write]
+set_input_delay {*}$outside -max 4.36 [get_ports {coef_addr[*]}]
+set_input_delay {*}$outside -max 4.18 [get_ports {coef_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 4.95 [get_ports coef_ack]
-set_output_delay {*}$outside -max 4.65 [get_ports {coef_rdata[*]}]
-set_output_delay {*}$outside -max 3.90 [get_ports {echo_est[*]}]
-set_output_delay {*}$outside -max 5.19 [get_ports echo_valid]
+set_output_delay {*}$outside -max 5.06 [get_ports coef_ack]
+set_output_delay {*}$outside -max 4.82 [get_ports {coef_rdata[*]}]
+set_output_delay {*}$outside -max 3.98 [get_ports {echo_est[*]}]
+set_output_delay {*}$outside -max 5.18 [get_ports echo_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports {coef_ack coef_rdata[*] echo_valid}]
-set_output_delay {*}$outside -min -0.03 [get_ports {echo_est[*]}]
+set_output_delay {*}$outside -min -0.01 [get_ports {echo_est[*]}]
 
 # Scan ports
 # They carry no functional data, but the chain ends are timed like any other
 # partition port so that no endpoint is left unconstrained. scan_en and test_mode
 # are held by case analysis here and keep the first budget.
 set_input_delay {*}$outside -max 4.36 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 5.09 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 5.06 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 5.68 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 5.71 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 
 # Core reset
 # core_rst_n is asserted asynchronously and enters a two-stage synchronizer,

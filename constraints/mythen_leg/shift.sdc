@@ -25,37 +25,37 @@ set outside [at_mean_arrival core_clk]
 # Each bus has its own budget from the one rebudget on flat timing, as in functional
 # mode (runs/rebudget.rst).
 set data_inputs [get_ports {win_filter[*] win_update[*] seq_slot seq_start seq_phase[*] upd_enable upd_sign[*] upd_step[*] coef_req coef_write coef_addr[*] coef_wdata[*]}]
-set_input_delay {*}$outside -max 20.31 [get_ports {win_filter[*]}]
-set_input_delay {*}$outside -max 20.77 [get_ports {win_update[*]}]
-set_input_delay {*}$outside -max 20.22 [get_ports seq_slot]
-set_input_delay {*}$outside -max 20.55 [get_ports seq_start]
-set_input_delay {*}$outside -max 20.51 [get_ports {seq_phase[*]}]
-set_input_delay {*}$outside -max 20.27 [get_ports upd_enable]
-set_input_delay {*}$outside -max 20.16 [get_ports {upd_sign[*]}]
-set_input_delay {*}$outside -max 19.96 [get_ports {upd_step[*]}]
-set_input_delay {*}$outside -max 20.07 [get_ports coef_req]
-set_input_delay {*}$outside -max 20.32 [get_ports coef_write]
-set_input_delay {*}$outside -max 20.66 [get_ports {coef_addr[*]}]
-set_input_delay {*}$outside -max 20.87 [get_ports {coef_wdata[*]}]
+set_input_delay {*}$outside -max 20.57 [get_ports {win_filter[*]}]
+set_input_delay {*}$outside -max 20.95 [get_ports {win_update[*]}]
+set_input_delay {*}$outside -max 20.61 [get_ports seq_slot]
+set_input_delay {*}$outside -max 20.66 [get_ports seq_start]
+set_input_delay {*}$outside -max 20.64 [get_ports {seq_phase[*]}]
+set_input_delay {*}$outside -max 20.20 [get_ports upd_enable]
+set_input_delay {*}$outside -max 20.44 [get_ports {upd_sign[*]}]
+set_input_delay {*}$outside -max 20.21 [get_ports {upd_step[*]}]
+set_input_delay {*}$outside -max 19.95 [get_ports coef_req]
+set_input_delay {*}$outside -max 20.49 [get_ports coef_write]
+set_input_delay {*}$outside -max 20.72 [get_ports {coef_addr[*]}]
+set_input_delay {*}$outside -max 20.54 [get_ports {coef_wdata[*]}]
 set_input_delay {*}$outside -min 0.0 $data_inputs
-set_output_delay {*}$outside -max 21.31 [get_ports coef_ack]
-set_output_delay {*}$outside -max 21.02 [get_ports {coef_rdata[*]}]
-set_output_delay {*}$outside -max 20.27 [get_ports {echo_est[*]}]
-set_output_delay {*}$outside -max 21.55 [get_ports echo_valid]
+set_output_delay {*}$outside -max 21.43 [get_ports coef_ack]
+set_output_delay {*}$outside -max 21.18 [get_ports {coef_rdata[*]}]
+set_output_delay {*}$outside -max 20.34 [get_ports {echo_est[*]}]
+set_output_delay {*}$outside -max 21.54 [get_ports echo_valid]
 set_output_delay {*}$outside -min 0.0 [get_ports {coef_ack coef_rdata[*] echo_valid}]
-set_output_delay {*}$outside -min -0.03 [get_ports {echo_est[*]}]
+set_output_delay {*}$outside -min -0.01 [get_ports {echo_est[*]}]
 
 # Scan ports
 # The lockup latch at each partition boundary gives the top half a shift cycle of the
 # chain's path. scan_en and test_mode are held by case analysis and keep the first budget.
 set_input_delay {*}$outside -max 16.0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$outside -max 29.64 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -max 29.61 [get_ports {scan_in[*]}]
 set_input_delay {*}$outside -min 0.0 [get_ports {scan_en test_mode scan_in[*]}]
-set_output_delay {*}$outside -max 29.73 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -max 29.77 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.00 [get_ports {scan_out[*]}]
 
 # Core reset
-# Timed as a port in this mode. The top's share reached 17.44 ns at u_leg3 in build S, over
-# the first budget of 16 ns, so the slack was split as for the data buses (runs/rebudget.rst).
-set_input_delay {*}$outside -max 28.29 [get_ports core_rst_n]
-set_input_delay {*}$outside -min 0.0 [get_ports core_rst_n]
+# Timed as a port in this mode, and split as for the data buses. The top's share is
+# 17.40 ns at u_leg0, over the first budget of 16 ns (runs/rebudget.rst).
+set_input_delay {*}$outside -max 28.26 [get_ports core_rst_n]
+set_input_delay {*}$outside -min 0.00 [get_ports core_rst_n]

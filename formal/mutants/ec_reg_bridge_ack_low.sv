@@ -59,8 +59,12 @@ module ec_reg_bridge (
   end
 
   // Hold the fields from the edge that raises the request
+  // They load only on that edge, so that a register reset, which clears
+  // request at once, cannot let the bus of a withdrawn request into the
+  // fields while the core may still be copying them. They hold until the
+  // next request rises.
   always_ff @(posedge reg_clk) begin
-    if (!request) begin
+    if (request_next && !request) begin
       write <= reg_write;
       addr <= reg_addr;
       wdata <= reg_wdata;
@@ -105,8 +109,9 @@ module ec_reg_bridge (
 
   // Accept only a new acknowledge for the request that is up now
   // After a core reset the core can repeat an access whose request is
-  // already falling. The tag and the low acknowledge seen since the request
-  // rose keep that late acknowledge from answering the next request.
+  // already falling. reg_req must still be high on the same edge
+  // (request_next), and the tag and the low acknowledge seen since the
+  // request rose keep that late acknowledge from answering the next request.
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
       ack_low <= 1'b0;
@@ -117,7 +122,7 @@ module ec_reg_bridge (
     end
   end
 
-  assign ack_match = ack_sync && ack_seen && request && ack_low && (ack_tag_sync == request_tag);
+  assign ack_match = ack_sync && ack_seen && request && request_next && ack_low && (ack_tag_sync == request_tag);
 
   // Hold reg_ack until the core lowers its acknowledge
   always_ff @(posedge reg_clk or negedge rst_n) begin

@@ -42,6 +42,10 @@ module reg_port_miter (
   wire [31:0] gate_wdata;
 
   wire        core_reset_n;
+  wire [2:0]  core_state;
+  wire        core_held_write;
+  wire [11:0] core_held_addr;
+  wire [31:0] core_held_wdata;
   wire        ack;
   wire        ack_in;
   wire        request_in;
@@ -122,7 +126,9 @@ module reg_port_miter (
 
   // One core side, driven by the original's request
   // Sharing it is sound because the assertions below hold the mutant's
-  // request outputs equal to the original's.
+  // request outputs equal to the original's. The script exposes the core's
+  // state and held fields as ports, so that the checks can see which fields
+  // it executes and answers.
   mythen_sync u_core_reset_sync (
     .clk(core_clk),
     .d  (core_rst_n),
@@ -156,7 +162,11 @@ module reg_port_miter (
     .coef_addr    (),
     .coef_wdata   (),
     .coef_ack     (coef_ack),
-    .coef_rdata   (coef_rdata)
+    .coef_rdata   (coef_rdata),
+    .state        (core_state),
+    .held_write   (core_held_write),
+    .held_addr    (core_held_addr),
+    .held_wdata   (core_held_wdata)
   );
 
   // Track the clocks from one global step to the next
@@ -382,20 +392,59 @@ module reg_port_miter (
 
   // Follow the four-phase handshake
   // A request rises only once the acknowledge is low. It stays up with its
-  // fields until the acknowledge rises, unless a reset comes in between.
+  // fields until the acknowledge rises, unless a reset comes in between, and
+  // then it may fall at once. After the acknowledge it may stay up as long
+  // as the host likes, with any fields. The next request may rise on any
+  // edge that sees the acknowledge low.
+  // A register reset that asserts while a request is up withdraws it, and
+  // the host may change its fields from the next reg_clk edge on, the first
+  // that can see the reset. A request that is up at the start counts as
+  // raised there.
+  // A reset counts as a new one only once two reg_clk edges have sampled
+  // reg_rst_n high. A shorter release never lets the register side out of
+  // reset, so a request raised before it is still the first access after
+  // the reset.
   reg answered;
   reg reset_seen;
+  reg withdrawn = 1'b0;
+  reg [1:0] reg_high = 2'd0;
+  wire request_rose = reg_req && (step == 4'd0 || !req_prev);
+  wire reg_reset_asserts = step != 4'd0 && reg_rst_prev && !reg_rst_n && reg_high >= 2'd2;
 
   always @($global_clock) begin
-    if (reg_req && !req_prev) begin
+    if (!reg_rst_n) begin
+      reg_high <= 2'd0;
+    end else if (reg_rise && reg_rst_prev && reg_high != 2'd3) begin
+      reg_high <= reg_high + 2'd1;
+    end
+  end
+
+`ifdef SPACED_RESETS
+  // Release reg_rst_n for at least three reg_clk samples between resets
+  // The register side clears reset_held on the third sample. A reset before
+  // it keeps the low samples that armed took in the previous reset, and
+  // lets a request that the new reset withdrew pass once it ends.
+  always @* begin
+    if (step != 4'd0 && reg_rst_prev && !reg_rst_n) begin
+      assume (reg_high == 2'd3);
+    end
+  end
+`endif
+
+  always @($global_clock) begin
+    if (request_rose) begin
       answered <= 1'b0;
       reset_seen <= 1'b0;
+      withdrawn <= reg_reset_asserts;
     end else begin
       if (gold_reg_ack) begin
         answered <= 1'b1;
       end
       if (!core_rst_n || !reg_rst_n) begin
         reset_seen <= 1'b1;
+      end
+      if (reg_reset_asserts) begin
+        withdrawn <= 1'b1;
       end
     end
   end
@@ -407,12 +456,60 @@ module reg_port_miter (
     if (step != 4'd0 && req_prev && !answered && !reset_seen) begin
       assume (reg_req);
     end
-    if (step != 4'd0 && req_prev && reg_req && !answered) begin
+    if (step != 4'd0 && req_prev && reg_req && !answered && !withdrawn) begin
       assume (reg_write == write_prev);
       assume (reg_addr == addr_prev);
       assume (reg_wdata == wdata_prev);
     end
   end
+
+  // Record the fields of the last two requests
+  // A request carries the fields that the bus holds as it rises, and the
+  // core can still take the previous request's fields after the next has
+  // risen. Only data bits 2:1 are kept. No logic decodes them and the bridge
+  // loads them with the other fields, so they tell two requests apart
+  // wherever the solver makes them differ. A record of the whole bus left
+  // pdr undecided after 30 minutes.
+  wire [1:0] bus_fields = reg_wdata[2:1];
+  wire [1:0] core_fields = core_held_wdata[2:1];
+  reg        carried_valid = 1'b0;
+  reg  [1:0] carried;
+  reg        earlier_valid = 1'b0;
+  reg  [1:0] earlier;
+
+  always @($global_clock) begin
+    if (request_rose) begin
+      carried_valid <= 1'b1;
+      carried <= bus_fields;
+      earlier_valid <= carried_valid;
+      earlier <= carried;
+    end
+  end
+
+  wire holds_carried = carried_valid && core_fields == carried;
+  wire holds_earlier = earlier_valid && core_fields == earlier;
+
+  // Mark the core's first reset
+  // The core's state and its synchronizers are free at power-up, so its
+  // accesses count only from a core_clk edge that takes the synchronized
+  // reset after two edges have flushed the synchronizers.
+  localparam [2:0] CORE_ACCESS = 3'd1;
+
+  reg [1:0] core_count = 2'd0;
+  reg       core_reset_last;
+  reg       core_cleared = 1'b0;
+
+  always @($global_clock) begin
+    core_reset_last <= core_reset_n;
+    if (core_rise && core_count != 2'd3) begin
+      core_count <= core_count + 2'd1;
+    end
+    if (core_rise && core_count >= 2'd2 && !core_reset_last) begin
+      core_cleared <= 1'b1;
+    end
+  end
+
+  wire core_starts = core_rise && core_cleared && core_state == CORE_ACCESS;
 
 `ifdef COVER
 `define LATE_ACK
@@ -462,7 +559,14 @@ module reg_port_miter (
 `ifdef COVER
   // Reach an acknowledge, and the stale acknowledge of the stale_ack bench run
   // With edges placed in time the second sample is the assertion of
-  // STALE_CHECK instead.
+  // STALE_CHECK instead. lowered_ack is an acknowledge with the tag of the
+  // request, ready on the edge that first samples reg_req low, and
+  // moved_start an access that the core starts while the host has changed
+  // the fields of a withdrawn request.
+  wire lowered_ack = gold_request && !reg_req && gold_s_u_ack_sync_stage2 && gold_s_ack_seen &&
+                     gold_s_ack_low && gold_s_u_ack_tag_sync_stage2 == gold_request_tag;
+  wire moved_start = core_starts && withdrawn && bus_fields != carried;
+
   always @* begin
     cover (gold_reg_ack);
     cover (gold_reg_ack && !ack_prev && !reset_seen);
@@ -472,6 +576,8 @@ module reg_port_miter (
 `ifndef SPEC_TIME
     cover (late_twice);
 `endif
+    cover (lowered_ack);
+    cover (moved_start);
   end
 `endif
 
@@ -485,16 +591,16 @@ module reg_port_miter (
 `endif
 
 `ifdef ANSWER_CHECK
-  // Raise reg_ack only for a request that the core has answered
-  // The core answers a request when it raises its acknowledge with the
-  // request's tag, after the request rose on the register side. Only a
-  // request with no reset in its life is checked, which the host holds
-  // until reg_ack rises.
+  // Raise reg_ack only for an answered request that is up
+  // The core answers a request when it raises its acknowledge holding the
+  // fields that the request carried. The host takes reg_ack as the answer
+  // to whatever request is up, also one that rises on the edge that raises
+  // reg_ack. A request that a register reset withdrew gets no reg_ack.
   reg  core_answered = 1'b0;
-  wire core_answer = ack && !ack_last && gold_request && (ack_tag == gold_request_tag);
+  wire core_answer = core_rise && ack && !ack_last && holds_carried;
 
   always @($global_clock) begin
-    if (gold_request && !request_last) begin
+    if (request_rose) begin
       core_answered <= 1'b0;
     end else if (core_answer) begin
       core_answered <= 1'b1;
@@ -502,8 +608,17 @@ module reg_port_miter (
   end
 
   always @* begin
-    if (step != 4'd0 && gold_reg_ack && !ack_prev && !reset_seen) begin
-      assert (core_answered);
+    if (step != 4'd0 && reg_req && gold_reg_ack) begin
+      assert (!request_rose && !withdrawn && core_answered);
+    end
+  end
+`endif
+
+`ifdef FIELD_CHECK
+  // Start no access with fields that no request carried
+  always @* begin
+    if (core_starts) begin
+      assert (holds_carried || holds_earlier);
     end
   end
 `endif

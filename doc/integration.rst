@@ -71,10 +71,10 @@ Every data and scan port of ``mythen_leg`` has an input or output delay that
 counts from the mean clock arrival at the partition's port registers. The
 first budget gave the top 4.36 ns on each of these ports in ``func`` and
 16.0 ns in ``shift``, with a ``-min`` of 0. The budgets were then moved once,
-from flat timing of build E2 in all four contexts. For each bus the top's
+from flat timing of build Z in all four contexts. For each port the top's
 share is taken from its worst context and the partition's limit from its own
 sign-off run, and the slack between the two is split evenly.
-runs/rebudget.rst gives each bus's budget before and after, and the context
+runs/rebudget.rst gives each port's budget before and after, and the context
 that moved it.
 
 The table gives the final budgets in ns. They stand in
@@ -95,94 +95,94 @@ in ``func``.
      - ``shift`` -max
    * - ``win_filter``
      - input
-     - 3.95
+     - 4.20
      - 0.00
-     - 20.31
+     - 20.57
    * - ``win_update``
      - input
-     - 4.41
+     - 4.59
      - 0.00
-     - 20.77
+     - 20.95
    * - ``seq_slot``
      - input
-     - 3.86
+     - 4.25
      - 0.00
-     - 20.22
+     - 20.61
    * - ``seq_start``
+     - input
+     - 4.29
+     - 0.00
+     - 20.66
+   * - ``seq_phase``
+     - input
+     - 4.27
+     - 0.00
+     - 20.64
+   * - ``upd_enable``
+     - input
+     - 3.83
+     - 0.00
+     - 20.20
+   * - ``upd_sign``
+     - input
+     - 4.08
+     - 0.00
+     - 20.44
+   * - ``upd_step``
+     - input
+     - 3.85
+     - 0.00
+     - 20.21
+   * - ``coef_req``
+     - input
+     - 3.58
+     - 0.00
+     - 19.95
+   * - ``coef_write``
+     - input
+     - 4.12
+     - 0.00
+     - 20.49
+   * - ``coef_addr``
+     - input
+     - 4.36
+     - 0.00
+     - 20.72
+   * - ``coef_wdata``
      - input
      - 4.18
      - 0.00
-     - 20.55
-   * - ``seq_phase``
-     - input
-     - 4.15
-     - 0.00
-     - 20.51
-   * - ``upd_enable``
-     - input
-     - 3.91
-     - 0.00
-     - 20.27
-   * - ``upd_sign``
-     - input
-     - 3.80
-     - 0.00
-     - 20.16
-   * - ``upd_step``
-     - input
-     - 3.60
-     - 0.00
-     - 19.96
-   * - ``coef_req``
-     - input
-     - 3.70
-     - 0.00
-     - 20.07
-   * - ``coef_write``
-     - input
-     - 3.96
-     - 0.00
-     - 20.32
-   * - ``coef_addr``
-     - input
-     - 4.30
-     - 0.00
-     - 20.66
-   * - ``coef_wdata``
-     - input
-     - 4.50
-     - 0.00
-     - 20.87
+     - 20.54
    * - ``coef_ack``
      - output
-     - 4.95
+     - 5.06
      - 0.00
-     - 21.31
+     - 21.43
    * - ``coef_rdata``
      - output
-     - 4.65
+     - 4.82
      - 0.00
-     - 21.02
+     - 21.18
    * - ``echo_est``
      - output
-     - 3.90
-     - -0.03
-     - 20.27
+     - 3.98
+     - -0.01
+     - 20.34
    * - ``echo_valid``
      - output
-     - 5.19
+     - 5.18
      - 0.00
-     - 21.55
+     - 21.54
    * - ``scan_in``
      - input
-     - 5.09
+     - 5.06
      - 0.00
-     - 29.64
+     - 29.61
    * - ``scan_out``
      - output
-     - 5.68
+     - 5.71
      - 0.00
-     - 29.73
+     - 29.77
    * - ``scan_en``, ``test_mode``
      - input
      - 4.36
@@ -192,19 +192,18 @@ in ``func``.
      - input
      - 2.91 (bound)
      - none
-     - 28.29
+     - 28.26
 
 The negative ``-min`` on ``echo_est`` means that the estimate must stay stable
-for 0.03 ns after the partition's clock edge, which the top needs at
+for 0.01 ns after the partition's clock edge, which the top needs at
 ``u_leg3``. In ``shift`` the top's share of a chain path includes half a shift
 cycle through the lockup latch at the partition boundary, which is why
 ``scan_in`` and ``scan_out`` carry the largest budgets. ``scan_en`` and
 ``test_mode`` are held by case analysis and keep the first budget. In
 ``func``, ``core_rst_n`` enters the partition's reset synchronizer, so it is
 bounded by ``set_max_delay`` and has no hold check. In ``shift`` it is timed
-as a port. Its ``shift`` budget was split later than the buses', from flat
-timing of build S, where the top took 17.44 ns to ``u_leg3``, more than the
-first budget of 16 ns.
+as a port, and the top takes 17.40 ns to ``u_leg0``, more than the first
+budget of 16 ns.
 
 Clocks and resets
 -----------------

@@ -267,16 +267,23 @@ Register domain
 ``reg_rst_n`` is asserted asynchronously and released through
 ``mythen_reset_sync`` on ``reg_clk``. The request and the acknowledge each
 cross through a two-stage ``mythen_sync``. Address, write data, write enable
-and the core-side read data are held registers without reset. Only the
-handshake is reset, so an access that reached the core before a reset of
-either domain is carried out with its requester's own fields.
+and the core-side read data are held registers without reset. The register
+side loads the fields only on the edge that raises a request, and they hold
+until the next request rises. Only the handshake is reset, so an access that
+reached the core before a reset of either domain is carried out with its
+requester's own fields, and a register reset never lets the bus into the
+fields while the core may still be copying them.
 
 Each new request carries a one-bit tag, which the register side toggles when
 it raises the request and the core returns with its acknowledge. The register
 side accepts an acknowledge only when its tag equals that of the request that
-is high, and only after it has seen the acknowledge low since that request
-rose. An acknowledge of an access that the core repeated after a core reset
-therefore never answers the next request. The core-side state machine
+is high, only after it has seen the acknowledge low since that request rose,
+and only on an edge where ``reg_req`` is still high. The registered request
+alone is one edge old, so without the last condition an acknowledge repeated
+after a core reset could be taken on the edge that first samples ``reg_req``
+low, before the next request has a new tag. An acknowledge of an access that
+the core repeated after a core reset therefore never answers the next
+request, and ``reg_ack`` never rises while ``reg_req`` is low. The core-side state machine
 finishes an access without an acknowledge when the request falls during it,
 and treats a request that is still high afterwards as a new one. Every
 register access has the same effect when it is repeated, so an access that is
@@ -658,8 +665,8 @@ the 360 um row that holds the driver. With repeaters the longer run takes
 1.05 x 0.50 x 1.68 = 0.88 ns, and the driver's clock to Q 0.37 ns. Against
 the first budget's share of 4.36 ns for the top, less 0.22 ns uncertainty,
 about 2.9 ns remained (estimate). Flat timing found the top's worst share of
-both window buses in ``u_leg3``, at the far east end, and the rebudget set
-their input delay to 3.95 ns (``win_filter``) and 4.41 ns (``win_update``)
+both window buses in ``u_leg0``, at the far west end, and the rebudget set
+their input delay to 4.20 ns (``win_filter``) and 4.59 ns (``win_update``)
 (runs/rebudget.rst). The window of a group is held for two edges at the
 partition, but it is timed as a single-cycle path so that no multicycle
 exception is needed.
@@ -673,8 +680,9 @@ each port, counted from the mean clock arrival at its port registers, and kept
 2.91 ns inside. Less 0.22 ns uncertainty and 0.34 ns setup, 2.35 ns remained
 for the short run from a pin to its register in the band.
 
-The budgets were then moved once, by a rebudget from flat timing of build E2
-in all four contexts, and are not moved again. runs/rebudget.rst records every
+The budgets were then moved once, by a rebudget from flat timing of build Z
+in all four contexts, from the first budget for every port, ``core_rst_n`` in
+``shift`` included, and are not moved again. runs/rebudget.rst records every
 port's budget before and after, and the context that moved it. The
 Integration notes give the final budgets in a table under Partition port
 budgets, and the partition's constraints and sign-off configuration carry

@@ -3,13 +3,11 @@ Partition port rebudget
 
 The partition's ports first had one budget each way: 4.36 ns of input and
 output delay in functional mode (60% of the cycle to the top) and 16 ns in
-shift mode, with -min 0 everywhere. These budgets were moved once, from flat
-timing of build E2 (``make signoff`` at commit b2115b9, runs/route4.rst),
-and are not moved again.
-
-Run: ``make rebudget REBUDGET_OUT=build/rebudget_make FLAT_JOBS=4`` on the
-sign-off runs of build E2, with the scripts of commit aa1efc6. It took
-2 minutes 49 seconds.
+shift mode, with -min 0 everywhere. The budgets in force were moved once from
+there, by flat timing of build Z in all four contexts, for every port,
+``core_rst_n`` in shift mode included (section Build Z below). Two earlier
+moves, every bus from build E2 and then ``core_rst_n`` in shift mode from
+build S, are recorded further down. The move from build Z replaced both.
 
 Method
 ------
@@ -30,8 +28,348 @@ and sets the new -max budget halfway between them. The -min budget stays
 unless the top's hold share falls below it in some context. The script fails
 if any bus has no room between the two, which would be a flat timing miss.
 
-Functional mode
----------------
+Build Z
+-------
+
+Build Z is ``make signoff`` at commit 40146c4, with the register bridge
+mended and the budgets of the two earlier moves (runs/signoff9.rst). Its
+partition and top sign-off timing runs (``signoff run --only timing``) gave
+the netlists, parasitics and constraints for::
+
+    make rebudget FLAT_LEG_OUT=.../st/mythen_leg FLAT_TOP_OUT=.../st/mythen_ec \
+        REBUDGET_OUT=.../rebudget REBUDGET_FIRST=1 FLAT_JOBS=4
+
+which took 4 minutes 53 seconds. ``REBUDGET_FIRST=1`` records the first
+budget as the one before, since the top's share and the partition's limit do
+not depend on the budget that the runs read. ``core_rst_n`` is bounded in
+functional mode and split like a bus in shift mode. The two CSV files that
+the run wrote are in ``runs/rebudget_z``, and ``scripts/apply_budgets.py``
+wrote them into ``constraints/mythen_leg/func.sdc`` and ``shift.sdc`` and the
+``[[timing.port]]`` entries of ``signoff/mythen_leg.toml`` (commit 80353cf).
+Build Z2 is the layout of both levels with these budgets.
+
+Budgets in ns, -max / -min. "Top" is the top's largest share and its
+context, "partition" the partition's smallest limit, and "top hold" the top's
+smallest hold share and its context. Functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Before
+     - After
+     - Top
+     - Partition
+     - Top hold
+   * - ``coef_ack``
+     - output
+     - 4.36 / 0.00
+     - 5.06 / 0.00
+     - 3.684 (u_leg3)
+     - 6.442
+     - 0.329 (u_leg1)
+   * - ``coef_addr``
+     - input
+     - 4.36 / 0.00
+     - 4.36 / 0.00
+     - 3.268 (u_leg3)
+     - 5.446
+     - 0.239 (u_leg1)
+   * - ``coef_rdata``
+     - output
+     - 4.36 / 0.00
+     - 4.82 / 0.00
+     - 3.824 (u_leg3)
+     - 5.813
+     - 0.209 (u_leg1)
+   * - ``coef_req``
+     - input
+     - 4.36 / 0.00
+     - 3.58 / 0.00
+     - 0.990 (u_leg2)
+     - 6.174
+     - 0.134 (u_leg1)
+   * - ``coef_wdata``
+     - input
+     - 4.36 / 0.00
+     - 4.18 / 0.00
+     - 2.764 (u_leg3)
+     - 5.589
+     - 0.258 (u_leg1)
+   * - ``coef_write``
+     - input
+     - 4.36 / 0.00
+     - 4.12 / 0.00
+     - 2.538 (u_leg0)
+     - 5.709
+     - 0.426 (u_leg2)
+   * - ``echo_est``
+     - output
+     - 4.36 / 0.00
+     - 3.98 / -0.01
+     - 1.639 (u_leg2)
+     - 6.320
+     - -0.004 (u_leg3)
+   * - ``echo_valid``
+     - output
+     - 4.36 / 0.00
+     - 5.18 / 0.00
+     - 3.824 (u_leg3)
+     - 6.533
+     - 0.117 (u_leg3)
+   * - ``scan_en``
+     - input
+     - 4.36 / 0.00
+     - 4.36 / 0.00
+     - none
+     - none
+     - none
+   * - ``scan_in``
+     - input
+     - 4.36 / 0.00
+     - 5.06 / 0.00
+     - 4.409 (u_leg3)
+     - 5.713
+     - 3.724 (u_leg1)
+   * - ``scan_out``
+     - output
+     - 4.36 / 0.00
+     - 5.71 / 0.00
+     - 5.464 (u_leg3)
+     - 5.960
+     - 0.039 (u_leg1)
+   * - ``seq_phase``
+     - input
+     - 4.36 / 0.00
+     - 4.27 / 0.00
+     - 3.064 (u_leg3)
+     - 5.482
+     - 0.216 (u_leg0)
+   * - ``seq_slot``
+     - input
+     - 4.36 / 0.00
+     - 4.25 / 0.00
+     - 2.762 (u_leg3)
+     - 5.730
+     - 0.213 (u_leg0)
+   * - ``seq_start``
+     - input
+     - 4.36 / 0.00
+     - 4.29 / 0.00
+     - 2.480 (u_leg3)
+     - 6.106
+     - 0.329 (u_leg0)
+   * - ``test_mode``
+     - input
+     - 4.36 / 0.00
+     - 4.36 / 0.00
+     - none
+     - none
+     - none
+   * - ``upd_enable``
+     - input
+     - 4.36 / 0.00
+     - 3.83 / 0.00
+     - 2.211 (u_leg3)
+     - 5.457
+     - 0.280 (u_leg1)
+   * - ``upd_sign``
+     - input
+     - 4.36 / 0.00
+     - 4.08 / 0.00
+     - 2.413 (u_leg3)
+     - 5.740
+     - 0.237 (u_leg0)
+   * - ``upd_step``
+     - input
+     - 4.36 / 0.00
+     - 3.85 / 0.00
+     - 1.985 (u_leg3)
+     - 5.705
+     - 0.154 (u_leg1)
+   * - ``win_filter``
+     - input
+     - 4.36 / 0.00
+     - 4.20 / 0.00
+     - 3.507 (u_leg0)
+     - 4.894
+     - 0.097 (u_leg1)
+   * - ``win_update``
+     - input
+     - 4.36 / 0.00
+     - 4.59 / 0.00
+     - 3.461 (u_leg0)
+     - 5.719
+     - 0.137 (u_leg1)
+
+Shift mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bus
+     - Direction
+     - Before
+     - After
+     - Top
+     - Partition
+     - Top hold
+   * - ``coef_ack``
+     - output
+     - 16.00 / 0.00
+     - 21.43 / 0.00
+     - 3.684 (u_leg3)
+     - 39.172
+     - 0.329 (u_leg1)
+   * - ``coef_addr``
+     - input
+     - 16.00 / 0.00
+     - 20.72 / 0.00
+     - 3.268 (u_leg3)
+     - 38.176
+     - 0.239 (u_leg1)
+   * - ``coef_rdata``
+     - output
+     - 16.00 / 0.00
+     - 21.18 / 0.00
+     - 3.824 (u_leg3)
+     - 38.543
+     - 0.209 (u_leg1)
+   * - ``coef_req``
+     - input
+     - 16.00 / 0.00
+     - 19.95 / 0.00
+     - 0.990 (u_leg2)
+     - 38.904
+     - 0.134 (u_leg1)
+   * - ``coef_wdata``
+     - input
+     - 16.00 / 0.00
+     - 20.54 / 0.00
+     - 2.764 (u_leg3)
+     - 38.319
+     - 0.258 (u_leg1)
+   * - ``coef_write``
+     - input
+     - 16.00 / 0.00
+     - 20.49 / 0.00
+     - 2.538 (u_leg0)
+     - 38.439
+     - 0.426 (u_leg2)
+   * - ``core_rst_n``
+     - input
+     - 16.00 / 0.00
+     - 28.26 / 0.00
+     - 17.400 (u_leg0)
+     - 39.127
+     - 0.228 (u_leg2)
+   * - ``echo_est``
+     - output
+     - 16.00 / 0.00
+     - 20.34 / -0.01
+     - 1.639 (u_leg2)
+     - 39.050
+     - -0.004 (u_leg3)
+   * - ``echo_valid``
+     - output
+     - 16.00 / 0.00
+     - 21.54 / 0.00
+     - 3.824 (u_leg3)
+     - 39.263
+     - 0.117 (u_leg3)
+   * - ``scan_en``
+     - input
+     - 16.00 / 0.00
+     - 16.00 / 0.00
+     - none
+     - none
+     - none
+   * - ``scan_in``
+     - input
+     - 16.00 / 0.00
+     - 29.61 / 0.00
+     - 20.774 (u_leg3)
+     - 38.443
+     - 20.089 (u_leg1)
+   * - ``scan_out``
+     - output
+     - 16.00 / 0.00
+     - 29.77 / 0.00
+     - 20.840 (u_leg0)
+     - 38.690
+     - 0.039 (u_leg1)
+   * - ``seq_phase``
+     - input
+     - 16.00 / 0.00
+     - 20.64 / 0.00
+     - 3.064 (u_leg3)
+     - 38.212
+     - 0.216 (u_leg0)
+   * - ``seq_slot``
+     - input
+     - 16.00 / 0.00
+     - 20.61 / 0.00
+     - 2.762 (u_leg3)
+     - 38.460
+     - 0.213 (u_leg0)
+   * - ``seq_start``
+     - input
+     - 16.00 / 0.00
+     - 20.66 / 0.00
+     - 2.480 (u_leg3)
+     - 38.836
+     - 0.329 (u_leg0)
+   * - ``test_mode``
+     - input
+     - 16.00 / 0.00
+     - 16.00 / 0.00
+     - none
+     - none
+     - none
+   * - ``upd_enable``
+     - input
+     - 16.00 / 0.00
+     - 20.20 / 0.00
+     - 2.212 (u_leg3)
+     - 38.188
+     - 0.280 (u_leg1)
+   * - ``upd_sign``
+     - input
+     - 16.00 / 0.00
+     - 20.44 / 0.00
+     - 2.413 (u_leg3)
+     - 38.470
+     - 0.237 (u_leg0)
+   * - ``upd_step``
+     - input
+     - 16.00 / 0.00
+     - 20.21 / 0.00
+     - 1.985 (u_leg3)
+     - 38.435
+     - 0.154 (u_leg1)
+   * - ``win_filter``
+     - input
+     - 16.00 / 0.00
+     - 20.57 / 0.00
+     - 3.507 (u_leg0)
+     - 37.624
+     - 0.097 (u_leg1)
+   * - ``win_update``
+     - input
+     - 16.00 / 0.00
+     - 20.95 / 0.00
+     - 3.461 (u_leg0)
+     - 38.449
+     - 0.137 (u_leg1)
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes and
+keep the first budget. ``core_rst_n`` keeps its functional bound of 2.91 ns
+(``set_max_delay``). The tightest bus is ``scan_out`` in functional mode, with
+0.25 ns for each level. ``echo_est`` needs a -min of -0.01 ns for ``u_leg3``.
+
+Build E2, functional mode
+-------------------------
 
 Budgets in ns, -max / -min. "Top" is the top's largest share and its
 context, "partition" the partition's smallest limit, and "top hold" the top's
@@ -187,8 +525,8 @@ but the partition's sign-off run did not hold them to what the top needs.
 4.36 ns. ``core_rst_n`` keeps its bound of 2.91 ns (``set_max_delay``), and
 ``core_clk`` has no budget.
 
-Shift mode
-----------
+Build E2, shift mode
+--------------------
 
 The same rule moved every data bus from 16 ns to between 19.96 and 21.55 ns,
 ``scan_in`` to 29.64 ns and ``scan_out`` to 29.73 ns, and ``echo_est``'s
@@ -198,9 +536,9 @@ budget of 16 ns was too small for it. ``scan_en``, ``test_mode`` and
 ``core_rst_n`` keep 16 ns. The script treats ``core_rst_n`` as bounded in
 both modes, so its shift budget was not computed.
 
-The final budgets stand in ``constraints/mythen_leg/func.sdc`` and
-``shift.sdc``, and each bus has its own ``[[timing.port]]`` entry in
-``signoff/mythen_leg.toml``, so that sign-off holds the constraints to them.
+These budgets stood in ``constraints/mythen_leg/func.sdc`` and
+``shift.sdc`` from commit aa1efc6 until the move from build Z, each bus with
+its own ``[[timing.port]]`` entry in ``signoff/mythen_leg.toml``.
 
 Check on build E2
 -----------------
@@ -216,11 +554,11 @@ Setup fell from +0.313 to +0.165 ns, on ``scan_out`` as computed above.
 Build R
 -------
 
-Build R of runs/route5.rst is the first with the final budgets. Flat timing of
+Build R of runs/route5.rst is the first with the budgets of build E2. Flat timing of
 its sign-off runs passed in every mode and corner (setup +0.479 ns, hold
 +0.036 ns), and ``make rebudget REBUDGET_OUT=build/lead/rebudget`` on them,
 run beside the top's sign-off run, shows how much of each budget the two
-levels use. The budgets were not moved again. The tightest buses in
+levels use. The buses were not moved again until build Z. The tightest buses in
 functional mode, in ns:
 
 .. list-table::

@@ -237,7 +237,30 @@ Faults found in the flow
        (runs/mutant_proofs.rst). The skew case of the first fix was found by
        the same formal harness with timed clock edges and a late tag, and
        shown in simulation with delays on the crossing nets, which the bench
-       cannot apply. On the bridge of commit ec9f6cd the formal check
-       ``reg_answer`` is proved, and the delayed simulation passes at every
-       setting that failed before (runs/mutant_proofs.rst). Build Y signed
-       off that commit's layout (runs/signoff8.rst).
+       cannot apply. The delayed simulation passes at every setting that
+       failed before (runs/mutant_proofs.rst). With the bridge of commit
+       40146c4, which also takes an acknowledge only while ``reg_req`` is
+       high (R2-5), the bench's 90 held-request sequences at the end of
+       ``stale_ack`` pass, and the formal check ``reg_answer_spaced`` is
+       proved where register resets are at least three ``reg_clk`` samples
+       apart. ``reg_answer`` itself is refuted on that bridge by F-4. Build
+       Z2 signed off that commit's layout with the budgets of commit 80353cf
+       (runs/signoff9.rst).
+   * - F-4 The register bridge of commit 40146c4 has two more faults, shown
+       only by the formal checks of runs/mutant_proofs.rst. On the first
+       ``reg_clk`` edge of a register reset, ``request`` is already cleared
+       and ``armed`` still set, so the held fields load the bus of a request
+       that the host still holds after its acknowledge, and a core leaving
+       its own reset can repeat that access with the new fields. A second
+       register reset less than one ``reg_clk`` cycle after the first one's
+       release leaves ``armed`` with its old samples, so a request that the
+       reset withdrew is passed on with changed fields and acknowledged.
+     - high
+     - Not mended in the layout. Loading the fields only while the register
+       domain is out of reset (``rst_n`` high) proved ``reg_fields_spaced``
+       on a scratch copy of the bridge. No change was tried for the short
+       release.
+     - ``reg_fields``, ``reg_fields_spaced``, ``reg_answer``,
+       ``reg_answer_modes`` and ``reg_answer_aligned`` are refuted on the
+       bridge of commit 40146c4, and ``formal/mutants/run_proofs.py`` exits
+       1. No bench run shows either fault.

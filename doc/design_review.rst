@@ -9,14 +9,11 @@ tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
 argument. ``designs/mythen_ec.json`` lists twelve runs (``min_resets`` with
-two seeds). In build Y, a ``make signoff`` at commit ec9f6cd
-(runs/signoff8.rst), the sign-off run of each level passed its ``bench``
+two seeds). In build Z2, a ``make signoff`` at commit 80353cf
+(runs/signoff9.rst), the sign-off run of each level passed its ``bench``
 check, which runs them on the RTL at 12 lanes, and its ``gatesim`` check,
-which runs the bench on the synthesized and the routed netlists. The
-``freeze`` run's sweep on every leg came after it (commit 13afd1c) and
-passed both checks at both levels on build Y's layout in ``signoff run
---only`` runs. ``make bench-lanes16`` runs the same runs at 16 lanes within
-``make ci``.
+which runs the bench on the synthesized and the routed netlists. ``make
+bench-lanes16`` runs the same runs at 16 lanes within ``make ci``.
 
 Review of the plan
 ------------------

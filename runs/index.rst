@@ -332,6 +332,24 @@ run did not reach that figure.
      - 52 (leg), 1 (top)
      - 0
      - 317,411 (leg), 303,034 (top)
+   * - ``signoff9.rst``, build Z, mended register bridge, top's final stage from its ECO
+     - 40146c4
+     - ``make signoff``: SIGNOFF PASS at both levels
+     - +0.280 (leg), +0.526 (top), extracted
+     - 0
+     - +0.036 (leg), +0.068 (top)
+     - 58 (leg), 1 (top)
+     - 0
+     - 317,522 (leg), 303,114 (top)
+   * - ``signoff9.rst``, build Z2, the same with the budgets of the single rebudget from build Z
+     - 80353cf
+     - ``make signoff``: partition SIGNOFF PASS; the top's run past every check but DRC when recorded
+     - +0.251 (leg), +0.351 (``6_final``) (top), extracted
+     - 0
+     - +0.038 (leg), +0.072 shift on ``core_rst_n`` (top)
+     - 41 (leg), 1 (top)
+     - 0 (leg), not finished (top)
+     - 317,629 (leg), not read (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
@@ -340,7 +358,7 @@ strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
 ``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, ``signoff6.rst`` builds S, R2 and T and the
 top route's slow patch, ``signoff7.rst`` build U with bare synchronizer nets,
-``signoff8.rst`` builds W and Y,
+``signoff8.rst`` builds W and Y, ``signoff9.rst`` builds Z and Z2,
 ``synchronizer.rst`` the synchronizers' MTBF, ``mutant_proofs.rst`` the
 formal checks of the mutant survivors, ``stale_ack.rst`` fault F-3 and its
 fix, ``reg_bridge_faults.rst`` the bench checks for the two register-bridge

@@ -140,7 +140,7 @@ The processor time of all twelve runs (``rtl_simulation_s``) was 1.6 to
 2.4 s with the new checks and 1.5 to 2.2 s without them, against the 40 s
 that sign-off allows. The seconds on the bench line include the bench's
 build, which takes most of them and varies with the load of the machine.
-The bench without the new checks gave 36 to 46 s there in the same session.
+The bench without the new checks gave 36 to 46 s there on the same day.
 
 Not checked
 -----------

@@ -12,12 +12,11 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build Y in runs/signoff8.rst,
+The picture is the routed top level of build Z2 in runs/signoff9.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the
-routed partition of build U (`make BLOCK=mythen_leg image-final`), whose
-database builds W and Y repeat byte for byte.
+routed partition of the same build (`make BLOCK=mythen_leg image-final`).
 
 The specification is in `doc/interface.rst` (ports, arithmetic, registers,
 resets) and `doc/plan.rst` (schedule, floorplan, clocking, margins). The
@@ -27,46 +26,46 @@ port budgets.
 
 ## Status
 
-`make signoff` **passes as a whole** in build Y of runs/signoff8.rst, at
-commit ec9f6cd: **SIGNOFF PASS** for the partition `mythen_leg` (28 checks)
-and the top `mythen_ec` (30 checks, DRC with the kit's extra rules
-included), and every project check in the same run: flat timing in all
-four contexts, the IR sum, the scan and reset simulations of both levels,
-the top's views, the floorplan checks and the strict antenna deck on both
-GDS files. signoff/pending is empty. Build Y started in a fresh clone with
-the partition stages of build W copied in, and reused them by their
-manifests, since its one change is in the top's RTL. Build W is the same
-flow from an empty build folder one commit earlier (290c7e8), and passed as
-a whole too. The partition's routed database is the same file in builds U,
-W and Y. The figures below come from build Y unless their row names another
-run.
+Build Z2 of runs/signoff9.rst, a `make signoff` at commit 80353cf from an
+empty build folder, gives **SIGNOFF PASS** for the partition `mythen_leg`
+(28 checks). The top's sign-off run of build Z2 had passed every check but
+DRC when this was written, and its DRC, one single-threaded rule set of the
+kit's deck on the flat assembled GDS, was still running. The top of build
+Z2 is therefore not signed off here. The project's own checks passed on
+build Z2's layout, run by hand with the same targets: flat timing in all
+four contexts, the scan and reset simulations of both levels, the floorplan
+checks and the strict antenna deck on both GDS files. The IR sum and the
+top's views wait for the top's sign-off run. Build Z, the same RTL and flow
+with the partition budgets of the two earlier moves (commit 40146c4), gives
+**SIGNOFF PASS** at both levels (28 and 30 checks, DRC with the kit's extra
+rules included). Top-level figures below are build Z's where the row says
+so. signoff/pending is empty.
 
-Commit ec9f6cd is the second RTL change since the freeze. Bench run
-`stale_ack` had shown that `reg_ack` could rise early on a stale
-acknowledge after a core reset (fault F-3 of doc/design_review.rst), and
-commit a6bca87 synchronized the acknowledge tag beside the acknowledge. A
-formal check with clock edges placed in time then showed that the two
-synchronizers can still take the acknowledge and its tag on different
-edges, within the 7.27 ns bound on paths between the clocks, and raise
-`reg_ack` for a request that the core had not finished. The bridge now
-compares the tag only on the second sample of a high acknowledge. The same
-check proves that no such `reg_ack` remains, within its model of the
-crossings (runs/mutant_proofs.rst).
+Build Z2 holds two changes over build Y. The register bridge loads the
+held request fields only on the edge that raises a request, so a register
+reset in the first cycle of a request cannot let the bus into them while the
+core copies them, and it takes an acknowledge only on an edge where
+`reg_req` is still high, so an acknowledge that the core repeats after a
+core reset never answers the next request (commit 40146c4,
+runs/reg_bridge_faults.rst). Formal checks show two further faults of the
+bridge after register resets, which are not mended (F-4, open items). The partition's port budgets were moved once,
+from the first budget, by flat timing of build Z, which is the same design
+with the budgets of two earlier moves (commit 80353cf, runs/rebudget.rst).
+The top's final stage is now written from its ECO stage, whose hold repair
+also covers the shift-mode removal check on `core_rst_n`.
 
-The `freeze` run was extended after build Y (commit 13afd1c), because the
-extra `reg_clk` cycle let a control mutant through its old bound. On build
-Y's layout at that commit, `signoff run --only
-lock,design,bench,coverage,mutants,gatesim` passed at both levels
-(runs/signoff8.rst).
+Two clean builds of one commit in different folders gave the same databases
+byte for byte on the previous machine (builds F and G, runs/repeat.rst),
+since every OpenROAD stage runs at a fixed path with a fixed environment and
+the repairing stages run on one thread. On this machine the partition of
+build Z differs from the partition of builds U, W and Y at the same flow
+(global-route overflow 58 against 52), so runs do not repeat across
+machines.
 
-Two clean builds of one commit in different folders give the same databases
-byte for byte (builds F and G, runs/repeat.rst), since every OpenROAD stage
-runs at a fixed path with a fixed environment and the repairing stages run
-on one thread.
-
-**RTL freeze.** The RTL was frozen at commit d867194. It has changed twice
-since, at commit a6bca87 for the failing bench run `stale_ack`, and at
-commit ec9f6cd for a formal counterexample to that fix. The
+**RTL freeze.** The RTL was frozen at commit d867194. It has changed three
+times since, at commit a6bca87 for the failing bench run `stale_ack`, at
+commit ec9f6cd for a formal counterexample to that fix, and at commit
+40146c4 for the two register-bridge faults after resets. The
 outline that 53% placed utilization in the partition gives, derived in
 `doc/plan.rst` under "Outline at RTL freeze":
 
@@ -80,81 +79,96 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Y |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z2 |
 | Strobe to cleaned sample | 32 cycles | 28 | same |
-| Cells, four partitions and top | about 88,000 | 88,856 synthesized (4 x 19,104 + 12,440) | both sign-off runs of build Y |
-| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | `--only` runs at commit 13afd1c on build Y; survivors in runs/mutants.rst, each proved equal to the original in runs/mutant_proofs.rst |
+| Cells, four partitions and top | about 88,000 | 88,813 synthesized (4 x 19,104 + 12,397) | both sign-off runs of build Z |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z2; survivors in runs/mutants.rst, proved equal to the original in runs/mutant_proofs.rst except where that record says otherwise |
 | Mutants, control | 14 of 20 | 18 of 20 (20 of 20 in the partition's run) | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
-| Partition setup, slow corner, extracted | slack 0 | +0.283 ns | partition sign-off run, build Y (the database of builds U and W) |
-| Partition hold, fast corner, extracted | slack 0 | +0.048 ns func, +0.032 ns shift | same |
-| Partition clock slew, typical corner | 150 ps | 70 ps worst | same |
+| Register access time | 16 `reg_clk` cycles, 24 for a freeze of an adapting leg | 12 and 16 at most | every bench run, runs/reg_bridge_faults.rst |
+| Partition setup, slow corner, extracted | slack 0 | +0.251 ns | partition sign-off run, build Z2 |
+| Partition hold, fast corner, extracted | slack 0 | +0.055 ns func, +0.038 ns shift | same |
+| Partition clock slew, typical corner | 150 ps | 104 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
-| Partition power, typical corner, workload | - | 20.82 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.4% | stage logs of build U (same database in W and Y) |
-| Partition global-route overflow | 0 | 52 cells, over the SRAM pair | same |
-| Top setup, slow corner, extracted | slack 0 | +0.184 ns | top sign-off run, build Y |
-| Top hold, fast corner, extracted | slack 0 | +0.003 ns (shift, `core_rst_n` into the reset synchronizer; +0.106 ns func) | same |
+| Partition power, typical corner, workload | - | 20.89 mW | same |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z2 |
+| Partition global-route overflow | 0 | 41 cells, over the SRAM pair | same |
+| Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z2's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z2 |
+| Top setup, slow corner, extracted | slack 0 | +0.526 ns | top sign-off run, build Z |
+| Top hold, fast corner, extracted | slack 0 | +0.084 ns func, +0.068 ns shift | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
 | Top power, typical corner, workload | - | 96.77 mW | same |
 | Top DRC | no marker | 0 markers | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict` in `make signoff`, build Y |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.095 ns (func, slow), hold +0.042 ns (shift, fast) | `make flat-timing` in `make signoff`, build Y |
-| Static IR drop, sum of both levels | 3% | 0.059% (partition) + 1.154% (top) = 1.213% on VDD, 0.297% on VSS | `make ir-sum` in `make signoff`, build Y |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top` in `make signoff`, build Y |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top` in `make signoff`, build Y |
-| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `make signoff`, build Y |
-| Synchronizer MTBF, slow corner | 1e4 years each | 1.14e13 years lowest (the top's reset synchronizer) | `make mtbf` on build Y's slacks, runs/signoff8.rst |
-| Register port, stale acknowledge (F-3) | no early `reg_ack` | 108 sequences pass in the bench; no `reg_ack` for an unfinished request, proved with the tag up to a core period late | bench run `stale_ack` in both sign-off runs of build Y; `reg_answer` in runs/mutant_proofs.rst, commit ec9f6cd |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z2 |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.251 ns (func, slow), hold +0.059 ns (fast) | `make flat-timing`, build Z2 |
+| Static IR drop, sum of both levels | 3% | 0.050% (partition) + 1.107% (top) = 1.157% on VDD, 0.343% on VSS | `make ir-sum` in `make signoff`, build Z |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z2 |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z2 |
+| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z2 |
+| Synchronizer MTBF, slow corner | 1e4 years each | 1.68e13 years lowest (the request synchronizer) | `make mtbf` on build Z2's slacks, runs/signoff9.rst |
+| Register port, stale acknowledge (F-3, R2-5) | no `reg_ack` for another request | no failure in 198 stale-acknowledge sequences and 28 withdrawn writes in the bench; formal results in runs/mutant_proofs.rst | bench runs `stale_ack` and `reg_reset` in both sign-off runs of build Z2 |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
 
 ## Open items
 
-- Build Y is not a build from an empty folder. It reused the partition
-  stages of build W by their manifests. Build W, which did start empty,
-  holds the RTL of commit 290c7e8, without the second-sample compare.
-- The top's fast-corner hold in shift mode is +0.003 ns in build Y, on the
-  path from `core_rst_n` into the first stage of the top's reset
-  synchronizer. The flow's repairs read the functional constraints, where
-  that port is bounded by `set_max_delay` with no hold check, so its shift
-  slack follows the placement (runs/signoff8.rst).
-- The partition's fast-corner hold in shift mode is +0.032 ns. The ECO
-  stage raised functional hold from +0.029 to +0.053 ns at its own count
-  (+0.048 ns at sign-off), but it times the functional constraints only, so
-  the scan paths keep their margin from global route.
-- The top's setup slack has fallen from +0.520 ns (build U) to +0.184 ns
-  (build Y). The worst paths now run from the converter inputs through two
-  hold delay cells each into the subtractors' input registers.
-- The `echo_est` -min budget of -0.03 ns held in builds U, W and Y
-  (`make rebudget`), but builds R and S needed -0.039 ns at `u_leg3`, 9 ps
-  more than the budget. The budget is not moved, so a later top placement
-  can miss it again while flat timing passes (runs/rebudget.rst).
-- The top's route stage took 36 and 20 minutes in builds W and Y, against
-  2 hours 10 minutes in builds R and S, where the detailed router's
-  violations lay in one patch of about 20 by 30 um above `u_leg1`'s north
-  edge. Its cause was not found, so another placement may form it again
-  (runs/signoff6.rst).
+- The top of build Z2 is not signed off at this commit: its sign-off run's
+  DRC had not finished. The IR sum and the top's views of build Z2 have not
+  run, and `runs/signoff.csv` still holds build Y's figures.
+- The partition's fast-corner hold in shift mode is +0.038 ns in build Z2.
+  The ECO stage times the functional constraints, so the scan paths keep
+  their margin from global route.
+- The top's ECO repairs the shift-mode removal check on `core_rst_n` only
+  below its 0.05 ns margin. Other paths that only shift mode times are not
+  repaired, and the top's shift-mode hold is +0.068 ns in build Z.
+- The held request fields cross on the argument that the next request rises
+  at least one `reg_clk` period after the previous one fell. Right after a
+  core reset, the core can copy the fields on the first edge at which it
+  sees a request that is already falling. Within the 7.27 ns bound on paths
+  between the clocks that copy could meet the fields of a request raised one
+  cycle later. In build Z2 the request's crossing takes about 0.9 ns (its
+  first stage has 6.363 ns of slack), which leaves 4.5 ns, but no check
+  holds the layout to that.
+- The `echo_est` -min budget is -0.01 ns, which builds Z and Z2 meet
+  (`make rebudget`), but builds R and S needed -0.039 ns at `u_leg3`. A
+  later top placement can miss it while flat timing passes
+  (runs/rebudget.rst).
+- The top's route stage took 27 minutes in build Z2, against 2 hours 10
+  minutes in builds R and S, where the detailed router's violations lay in
+  one patch of about 20 by 30 um above `u_leg1`'s north edge. Its cause was
+  not found, so another placement may form it again (runs/signoff6.rst).
 - `make signoff` stops at a level's route stage when the router or the
   antenna rounds leave any violation, and no stage repairs it afterwards.
-- The partition's global route overflows in 52 cells over the SRAM pair (59
-  in build S), where the supply stacks to the SRAMs' Metal4 bars take the
-  router's Metal5 capacity. Detailed routing converges to no violation
-  regardless.
+- The partition's global route overflows in 41 cells over the SRAM pair,
+  where the supply stacks to the SRAMs' Metal4 bars take the router's Metal5
+  capacity. Detailed routing converges to no violation regardless.
 - The antenna margins of the route stage (5% at cell pins, 35% at macro
   pins) rest on the sites of builds C and D, where OpenROAD's checker read
   an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
-- Every mutant survivor is proved equal to the original by a formal check
-  (runs/mutant_proofs.rst), but each proof rests on its harness's
-  assumptions about the neighbouring level, and the register port's on a
-  crossing model that bounds every path between the clocks by one core
-  period. `formal/mutants/run_proofs.py` exits 1, because two checks of the
-  `ack_low` mutant with clocks looser than the specification's are refuted:
-  a register cycle of two core cycles or less lets the mutant show. The
-  partition bench that catches the partition's pass-phase
-  mutant is an extra bench, which a release run does not count.
+- The register bridge of build Z2 has two faults that only the formal checks
+  show (F-4 in doc/design_review.rst, runs/mutant_proofs.rst). On the first
+  `reg_clk` edge of a register reset the held fields load the bus of a
+  request that the host still holds after its acknowledge, and a core that
+  leaves its own reset can then repeat that access with the new fields. A
+  second register reset less than one `reg_clk` cycle after the first one's
+  release lets a withdrawn request through with changed fields. Neither is
+  mended, and no bench run shows either. The checks `reg_answer`,
+  `reg_answer_modes`, `reg_answer_aligned`, `reg_fields` and
+  `reg_fields_spaced` are refuted; `reg_answer_spaced`, with register resets
+  at least three cycles apart, is proved.
+- `formal/mutants/run_proofs.py` exits 1: besides those five checks, two
+  checks of the `ack_low` mutant with clocks looser than the specification's
+  are refuted, since a register cycle of two core cycles or less lets the
+  mutant show. The three partition checks (`leg_select`, `leg_enable`,
+  `seq_step`) are undecided at their 30-minute limit on this machine, and
+  proved with a 2-hour limit in a scratch copy. Every proof rests on its
+  harness's assumptions about the neighbouring level, and the register
+  port's on a crossing model that bounds every path between the clocks by
+  one core period.
+- The partition bench that catches the partition's pass-phase mutant is an
+  extra bench, which a release run does not count.
 
 ## Tools
 
@@ -181,8 +195,8 @@ the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in 5 minutes (283 s) on 15 cores in a fresh clone
-at commit c357f7c, with an empty HOME.
+on both levels. It passed in about 7 minutes on 15 cores, beside two
+builds, in a fresh clone at commit a8ea5d1, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
@@ -191,13 +205,12 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build W of runs/signoff8.rst the whole `make signoff` took 3 hours 5
-minutes on seven threads beside other runs, by its stage logs and reports:
-13 minutes for the partition to its views, 40 for the top to GDS (36 in
-its route stage), 8 for the partition's sign-off run, 1 hour 19 for the
-top's, most of it in one single-threaded rule set of the kit's DRC deck on
-the flat assembled GDS, and 45 for the project's checks. The top's route
-stage took 2 hours 10 minutes in builds R and S (see the open items).
+build Z2 of runs/signoff9.rst, on seven threads beside another build and
+formal runs, the partition took 24 minutes to its views, the top 40 to GDS
+(27 in its route stage), the partition's sign-off run 18, and the top's
+more than 1 hour 45 minutes, most of it in one single-threaded rule set of the kit's
+DRC deck on the flat assembled GDS (`extra4.drc`). The top's route stage
+took 2 hours 10 minutes in builds R and S (see the open items).
 
 | Command | Result |
 | --- | --- |
@@ -211,13 +224,13 @@ stage took 2 hours 10 minutes in builds R and S (see the open items).
 | `make BLOCK=mythen_leg congestion` | global-route probe and report of the placed partition |
 | `make antenna-strict` | the strict antenna deck on the top's GDS (`ANTENNA_BLOCK=mythen_leg` for the partition's) |
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
-| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (the partition's is, the top keeps `5_route`) |
-| `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst) |
-| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, 31 minutes on four processes; exits 1 unless every check gives its expected result, which two loose-clock checks do not (runs/mutant_proofs.rst) |
+| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels' are) |
+| `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst), on the slacks in `scripts/mtbf/synchronizers.csv`, which `SYNC_RUN=build/signoff/LEVEL openroad -no_init -exit scripts/mtbf/sync_slack.tcl` reads from a sign-off run |
+| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, 62 minutes on four processes beside a build; exits 1 unless every check gives its expected result, which ten checks do not (runs/mutant_proofs.rst and the open items) |
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |
-| `make rebudget` | each partition port's slack split between the levels, from flat timing of the sign-off runs (runs/rebudget.rst) |
+| `make rebudget` | each partition port's slack split between the levels, from flat timing of the sign-off runs; `REBUDGET_FIRST=1` records the first budget as the one before, and `scripts/apply_budgets.py` writes the result into the partition's constraints and sign-off configuration (runs/rebudget.rst) |
 | `make reset-offset reset-offset-bad` | RTL bench of a partition released a cycle apart from the top, and its bad case |
 | `make trial` | trial route of one turned SRAM |
 | `make bench-lanes16` | the bench on a generated 16-lane package |

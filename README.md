@@ -41,18 +41,18 @@ with the partition budgets of the two earlier moves (commit 40146c4), gives
 rules included). Top-level figures below are build Z's where the row says
 so. signoff/pending is empty.
 
-Build Z2 holds two changes over build Y. The register bridge loads the
-held request fields only on the edge that raises a request, so a register
-reset in the first cycle of a request cannot let the bus into them while the
-core copies them, and it takes an acknowledge only on an edge where
-`reg_req` is still high, so an acknowledge that the core repeats after a
-core reset never answers the next request (commit 40146c4,
-runs/reg_bridge_faults.rst). Formal checks show two further faults of the
-bridge after register resets, which are not mended (F-4, open items). The partition's port budgets were moved once,
-from the first budget, by flat timing of build Z, which is the same design
-with the budgets of two earlier moves (commit 80353cf, runs/rebudget.rst).
-The top's final stage is now written from its ECO stage, whose hold repair
-also covers the shift-mode removal check on `core_rst_n`.
+Build Z2 holds two changes over build Y. The register bridge loads the held
+request fields only on the edge that raises a request, so a register reset
+in the first cycle of a request cannot let the bus into them while the core
+copies them, and it takes an acknowledge only on an edge where `reg_req` is
+still high, so an acknowledge that the core repeats after a core reset never
+answers the next request (commit 40146c4, runs/reg_bridge_faults.rst).
+Formal checks show two further faults of the bridge after register resets,
+which are not mended (F-4, open items). The partition's port budgets were
+moved once, from the first budget, by flat timing of build Z, which is the
+same design with the budgets of two earlier moves (commit 80353cf,
+runs/rebudget.rst). The top's final stage is now written from its ECO stage,
+whose hold repair also covers the shift-mode removal check on `core_rst_n`.
 
 Two clean builds of one commit in different folders gave the same databases
 byte for byte on the previous machine (builds F and G, runs/repeat.rst),

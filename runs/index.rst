@@ -334,7 +334,7 @@ run did not reach that figure.
      - 317,411 (leg), 303,034 (top)
    * - ``signoff9.rst``, build Z, mended register bridge, top's final stage from its ECO
      - 40146c4
-     - ``make signoff``: SIGNOFF PASS at both levels
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
      - +0.280 (leg), +0.526 (top), extracted
      - 0
      - +0.036 (leg), +0.068 (top)
@@ -343,13 +343,13 @@ run did not reach that figure.
      - 317,522 (leg), 303,114 (top)
    * - ``signoff9.rst``, build Z2, the same with the budgets of the single rebudget from build Z
      - 80353cf
-     - ``make signoff``: partition SIGNOFF PASS; the top's run past every check but DRC when recorded
-     - +0.251 (leg), +0.351 (``6_final``) (top), extracted
+     - SIGNOFF PASS at both levels; the project's checks pass, run by hand on the same build
+     - +0.251 (leg), +0.397 (top), extracted
      - 0
-     - +0.038 (leg), +0.072 shift on ``core_rst_n`` (top)
+     - +0.038 (leg), +0.072 (top)
      - 41 (leg), 1 (top)
-     - 0 (leg), not finished (top)
-     - 317,629 (leg), not read (top)
+     - 0
+     - 317,629 (leg), 301,114 (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),

@@ -27,12 +27,26 @@ Build Z passed both sign-off runs::
     SIGNOFF PASS mythen_leg: 28 passed; not applicable: frozen, rebuilt, levels, goals, faults, record
     SIGNOFF PASS mythen_ec: 30 passed; not applicable: frozen, rebuilt, faults, record
 
-Build Z2's partition passed its sign-off run with the same line. When this
-record was written, the top's sign-off run of build Z2 had passed every check
-but ``drc``, whose rule set ``extra4.drc`` had run for 1 hour 41 minutes on
-one thread (build Z's took about 2 hours 40 minutes). Build Z2's top figures
-below come from the flow's own final stage (``6_final.log``) where the
-sign-off report was not yet written, and say so.
+and its ``make signoff`` ended with::
+
+    signoff: both sign-off runs and the project's checks passed
+
+Build Z2 passed both sign-off runs with the same two lines. Its top's run
+took 2 hours 31 minutes, most of it in the DRC rule set ``extra4.drc`` on one
+thread (``PASS  drc  3 of 3 items passed, 9031 s``). Its project checks were
+run by hand on the same build folder while that DRC ran, and all passed::
+
+    flat_timing: FLAT TIMING PASS
+    SCAN PASS                      (partition and top)
+    RESET-X PASS                   (partition and top)
+    antenna_strict: PASS mythen_leg: no antenna markers (limit 200, no diode counted below the layer that joins it)
+    antenna_strict: PASS mythen_ec: no antenna markers (limit 200, no diode counted below the layer that joins it)
+    check_floorplan.py: 26, 24 and 28 items passed, none failed (partition placed and routed, top routed)
+    ir_sum: PASS VDD: 0.058 + 1.087 = 1.145 % (at most 3.0 %)
+    ir_sum: PASS VSS: 0.071 + 0.241 = 0.313 % (at most 3.0 %)
+
+``make signoff`` then began the same checks again, and had not ended when
+this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -64,23 +78,23 @@ sign-off report was not yet written, and say so.
    * - Top cells, synthesized
      - 12,440
      - 12,397
-     - 12,397 (``1_synth.log``, less the four partitions)
+     - 12,397
    * - Top setup, slow, extracted
      - +0.184 ns
      - +0.526 ns
-     - +0.351 ns (6_final)
+     - +0.397 ns
    * - Top hold, fast, func / shift
      - +0.106 / +0.003 ns
      - +0.084 / +0.068 ns
-     - +0.072 ns shift on ``core_rst_n`` (``sta.tsv``)
+     - +0.120 / +0.072 ns
    * - Top cell area
      - 303,030 um2
      - 303,114 um2
-     - not read
+     - 301,114 um2
    * - Top power, typical, workload
      - 96.77 mW
      - 96.77 mW
-     - not read
+     - 96.90 mW
    * - Top route stage
      - 20 min
      - 39 min
@@ -92,15 +106,17 @@ sign-off report was not yet written, and say so.
    * - Top IR drop, VDD
      - 1.154%
      - 1.107%
-     - 1.09% (ir/VDD.log)
+     - 1.087%
    * - Mutants at the top, all / control
      - 28 / 17 of 30 / 20
      - 28 / 18 of 30 / 20
      - 28 / 18 of 30 / 20
 
-Build Z's top figures come from ``signoff run signoff/mythen_ec.toml --only
-timing`` in a folder of its own, run beside the full sign-off run to feed the
-rebudget.
+The figures come from each sign-off run's ``report.json`` and, for flat
+timing and IR drop, from the project's checks. Build Z's top timing was also
+read by ``signoff run signoff/mythen_ec.toml --only timing`` in a folder of
+its own, beside the full sign-off run, to feed the rebudget, and gave the
+same figures.
 
 Top hold on ``core_rst_n``
 --------------------------
@@ -169,14 +185,10 @@ the ``ec_reg_bridge`` line numbers moved by the new comments. At the top,
 Not checked
 -----------
 
-* Build Z's top was judged by its own ``--only timing`` run for the
-  rebudget; its full sign-off run is recorded above only as far as it had
-  come.
-* The project's checks of build Z2 (flat timing, scan and reset simulations,
-  floorplan checks, strict antenna deck) were also run by hand on the same
-  build folder, with their own output folders, while the top's sign-off run
-  was still in its DRC, so that their results were known early. The
-  figures above come from those runs.
+* The project's checks of build Z2 ran by hand, with their own output
+  folders where the targets allow one, not as the last step of its ``make
+  signoff``, whose rerun of them had not ended when this was written. The
+  top's views of build Z2 (``make top-views``) had not been written.
 * The partition of build Z differs from that of builds U, W and Y, whose
   flow up to global route was the same (overflow 58 against 52). Runs on
   this machine were not compared with runs on the previous one beyond that.

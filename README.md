@@ -28,18 +28,17 @@ port budgets.
 
 Build Z2 of runs/signoff9.rst, a `make signoff` at commit 80353cf from an
 empty build folder, gives **SIGNOFF PASS** for the partition `mythen_leg`
-(28 checks). The top's sign-off run of build Z2 had passed every check but
-DRC when this was written, and its DRC, one single-threaded rule set of the
-kit's deck on the flat assembled GDS, was still running. The top of build
-Z2 is therefore not signed off here. The project's own checks passed on
-build Z2's layout, run by hand with the same targets: flat timing in all
-four contexts, the scan and reset simulations of both levels, the floorplan
-checks and the strict antenna deck on both GDS files. The IR sum and the
-top's views wait for the top's sign-off run. Build Z, the same RTL and flow
-with the partition budgets of the two earlier moves (commit 40146c4), gives
-**SIGNOFF PASS** at both levels (28 and 30 checks, DRC with the kit's extra
-rules included). Top-level figures below are build Z's where the row says
-so. signoff/pending is empty.
+(28 checks) and the top `mythen_ec` (30 checks, DRC with the kit's extra
+rules included). signoff/pending is empty. The project's own checks passed
+on build Z2's layout, run by hand with the same targets while the top's
+sign-off run was in its DRC: flat timing in all four contexts, the scan and
+reset simulations of both levels, the floorplan checks and the strict
+antenna deck on both GDS files, and the IR sum once the top's run had
+ended. `make signoff` itself had then begun the same checks again, and had
+not finished when this was written, so its final line is not part of this
+record. Build Z, the same RTL and flow with the partition budgets of the
+two earlier moves (commit 40146c4), passed `make signoff` as a whole, both
+sign-off runs and every project check.
 
 Build Z2 holds two changes over build Y. The register bridge loads the held
 request fields only on the edge that raises a request, so a register reset
@@ -81,7 +80,7 @@ finding or a failing test.
 | --- | --- | --- | --- |
 | Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z2 |
 | Strobe to cleaned sample | 32 cycles | 28 | same |
-| Cells, four partitions and top | about 88,000 | 88,813 synthesized (4 x 19,104 + 12,397) | both sign-off runs of build Z |
+| Cells, four partitions and top | about 88,000 | 88,813 synthesized (4 x 19,104 + 12,397) | both sign-off runs of build Z2 |
 | Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z2; survivors in runs/mutants.rst, proved equal to the original in runs/mutant_proofs.rst except where that record says otherwise |
 | Mutants, control | 14 of 20 | 18 of 20 (20 of 20 in the partition's run) | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
@@ -94,15 +93,15 @@ finding or a failing test.
 | Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z2 |
 | Partition global-route overflow | 0 | 41 cells, over the SRAM pair | same |
 | Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z2's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z2 |
-| Top setup, slow corner, extracted | slack 0 | +0.526 ns | top sign-off run, build Z |
-| Top hold, fast corner, extracted | slack 0 | +0.084 ns func, +0.068 ns shift | same |
+| Top setup, slow corner, extracted | slack 0 | +0.397 ns | top sign-off run, build Z2 |
+| Top hold, fast corner, extracted | slack 0 | +0.120 ns func, +0.072 ns shift | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 96.77 mW | same |
+| Top power, typical corner, workload | - | 96.90 mW | same |
 | Top DRC | no marker | 0 markers | same |
 | Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z2 |
 | Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.251 ns (func, slow), hold +0.059 ns (fast) | `make flat-timing`, build Z2 |
-| Static IR drop, sum of both levels | 3% | 0.050% (partition) + 1.107% (top) = 1.157% on VDD, 0.343% on VSS | `make ir-sum` in `make signoff`, build Z |
+| Static IR drop, sum of both levels | 3% | 0.058% (partition) + 1.087% (top) = 1.145% on VDD, 0.313% on VSS | `make ir-sum`, build Z2 |
 | Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z2 |
 | Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z2 |
 | Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z2 |
@@ -114,15 +113,15 @@ finding or a failing test.
 
 ## Open items
 
-- The top of build Z2 is not signed off at this commit: its sign-off run's
-  DRC had not finished. The IR sum and the top's views of build Z2 have not
-  run, and `runs/signoff.csv` still holds build Y's figures.
+- The top's views for chip integration (`make top-views`) of build Z2 had
+  not been written when this was recorded; `make signoff` writes them after
+  its other checks.
 - The partition's fast-corner hold in shift mode is +0.038 ns in build Z2.
   The ECO stage times the functional constraints, so the scan paths keep
   their margin from global route.
 - The top's ECO repairs the shift-mode removal check on `core_rst_n` only
   below its 0.05 ns margin. Other paths that only shift mode times are not
-  repaired, and the top's shift-mode hold is +0.068 ns in build Z.
+  repaired, and the top's shift-mode hold is +0.072 ns in build Z2.
 - The held request fields cross on the argument that the next request rises
   at least one `reg_clk` period after the previous one fell. Right after a
   core reset, the core can copy the fields on the first edge at which it
@@ -208,7 +207,7 @@ check of both GDS files, and fails if any of them fails. Commit
 build Z2 of runs/signoff9.rst, on seven threads beside another build and
 formal runs, the partition took 24 minutes to its views, the top 40 to GDS
 (27 in its route stage), the partition's sign-off run 18, and the top's
-more than 1 hour 45 minutes, most of it in one single-threaded rule set of the kit's
+2 hours 31 minutes, most of it in one single-threaded rule set of the kit's
 DRC deck on the flat assembled GDS (`extra4.drc`). The top's route stage
 took 2 hours 10 minutes in builds R and S (see the open items).
 

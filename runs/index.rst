@@ -343,7 +343,7 @@ run did not reach that figure.
      - 317,522 (leg), 303,114 (top)
    * - ``signoff9.rst``, build Z2, the same with the budgets of the single rebudget from build Z
      - 80353cf
-     - SIGNOFF PASS at both levels; the project's checks pass, run by hand on the same build
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
      - +0.251 (leg), +0.397 (top), extracted
      - 0
      - +0.038 (leg), +0.072 (top)

@@ -45,8 +45,10 @@ run by hand on the same build folder while that DRC ran, and all passed::
     ir_sum: PASS VDD: 0.058 + 1.087 = 1.145 % (at most 3.0 %)
     ir_sum: PASS VSS: 0.071 + 0.241 = 0.313 % (at most 3.0 %)
 
-``make signoff`` then began the same checks again, and had not ended when
-this record was written.
+``make signoff`` then ran the same checks again, with the top's views, and
+ended at 14:57 with::
+
+    signoff: both sign-off runs and the project's checks passed
 
 .. list-table::
    :header-rows: 1
@@ -185,10 +187,9 @@ the ``ec_reg_bridge`` line numbers moved by the new comments. At the top,
 Not checked
 -----------
 
-* The project's checks of build Z2 ran by hand, with their own output
-  folders where the targets allow one, not as the last step of its ``make
-  signoff``, whose rerun of them had not ended when this was written. The
-  top's views of build Z2 (``make top-views``) had not been written.
+* The figures of build Z2's project checks above are from the runs by hand;
+  the runs inside ``make signoff`` passed too, and their figures were not
+  compared line by line.
 * The partition of build Z differs from that of builds U, W and Y, whose
   flow up to global route was the same (overflow 58 against 52). Runs on
   this machine were not compared with runs on the previous one beyond that.

@@ -34,9 +34,9 @@ on build Z2's layout, run by hand with the same targets while the top's
 sign-off run was in its DRC: flat timing in all four contexts, the scan and
 reset simulations of both levels, the floorplan checks and the strict
 antenna deck on both GDS files, and the IR sum once the top's run had
-ended. `make signoff` itself had then begun the same checks again, and had
-not finished when this was written, so its final line is not part of this
-record. Build Z, the same RTL and flow with the partition budgets of the
+ended. `make signoff` then ran all of them again, with the top's views, and
+passed as a whole (`signoff: both sign-off runs and the project's checks
+passed`). Build Z, the same RTL and flow with the partition budgets of the
 two earlier moves (commit 40146c4), passed `make signoff` as a whole, both
 sign-off runs and every project check.
 
@@ -113,9 +113,6 @@ finding or a failing test.
 
 ## Open items
 
-- The top's views for chip integration (`make top-views`) of build Z2 had
-  not been written when this was recorded; `make signoff` writes them after
-  its other checks.
 - The partition's fast-corner hold in shift mode is +0.038 ns in build Z2.
   The ECO stage times the functional constraints, so the scan paths keep
   their margin from global route.

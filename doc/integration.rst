@@ -226,7 +226,11 @@ Clocks and resets
        document gives, counted in running ``core_clk`` cycles. The top passes
        it unregistered to each partition, and each level synchronizes it.
    * - ``reg_rst_n``
-     - An asynchronous reset of the register domain alone
+     - An asynchronous reset of the register domain alone, held for the
+       minimum length that the Interface document gives, counted in running
+       ``reg_clk`` cycles. Once released, it must stay high across at least
+       three rising edges of a running ``reg_clk`` before it is asserted
+       again.
    * - ``scan_en``, ``test_mode``
      - Static in each mode, 0 in ``func`` and 1 in ``shift``
 

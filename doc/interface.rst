@@ -286,7 +286,8 @@ minimum length.
        pipeline registers are not cleared, because no output shows them
        without a valid.
    * - ``reg_rst_n``
-     - 4 ``reg_clk`` cycles
+     - 4 ``reg_clk`` cycles, and released across at least 3 rising
+       ``reg_clk`` edges before it is asserted again
      - The register-domain handshake, ``reg_ack`` and the ``reg_rdata`` output
        register. The held request fields and the core's read data have no
        reset.

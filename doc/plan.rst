@@ -268,11 +268,15 @@ Register domain
 ``mythen_reset_sync`` on ``reg_clk``. The request and the acknowledge each
 cross through a two-stage ``mythen_sync``. Address, write data, write enable
 and the core-side read data are held registers without reset. The register
-side loads the fields only on the edge that raises a request, and they hold
-until the next request rises. Only the handshake is reset, so an access that
-reached the core before a reset of either domain is carried out with its
-requester's own fields, and a register reset never lets the bus into the
-fields while the core may still be copying them.
+side loads the fields only on the edge that raises a request, out of reset,
+and they hold until the next request rises. The request register itself is
+cleared at once by a register reset, so the edge that raises a request is
+found against a copy of the request that a reset clears only on an edge
+(``request_last``). The first edge of a reset then still sees a request that
+the reset withdrew, and the later edges see the reset. Only the handshake is
+reset, so an access that reached the core before a reset of either domain is
+carried out with its requester's own fields, and a register reset never lets
+the bus into the fields while the core may still be copying them.
 
 Each new request carries a one-bit tag, which the register side toggles when
 it raises the request and the core returns with its acknowledge. The register
@@ -293,7 +297,13 @@ After a register-domain reset the register side passes a request to the core
 only once it has seen ``reg_req`` low. The flag that records this is cleared
 on the first edge of the reset and then collects low samples of ``reg_req``
 while the reset lasts. A request that was low during the reset and rises in
-the first cycle after the release is therefore passed on at once.
+the first cycle after the release is therefore passed on at once. The first
+edge of a reset is found from the synchronized reset of the previous edge,
+which stays asserted until the third edge after the release. A reset asserted
+again before that edge keeps the samples of the previous one, so a request
+held through it would be passed on. The interface therefore requires
+``reg_rst_n`` to stay released across three rising ``reg_clk`` edges between
+resets.
 
 The core changes the returned tag only on the edge that raises its
 acknowledge, but a short acknowledge of an access repeated after a core

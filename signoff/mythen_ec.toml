@@ -99,7 +99,7 @@ scheme = "qualified"
 from = ["held_write", "held_addr", "held_wdata", "request_tag"]
 gated_by = ["u_reg_core.u_request_sync*"]
 modes = ["func"]
-reason = "request fields load only on the reg_clk edge that raises the request and hold until the next request rises, at least one reg_clk period after the previous request fell; a register reset leaves them as they are, and the core copies them once the synchronized request is seen"
+reason = "request fields load only on the reg_clk edge that raises the request, never while the register domain is in reset, and hold until the next request rises, at least one reg_clk period after the previous request fell; a register reset leaves them as they are, and the core copies them once the synchronized request is seen"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -324,6 +324,21 @@ module mythen_tb;
     if (checking && reg_ack !== 1'b0) fail("reg_ack did not fall when reg_rst_n was asserted");
   end
 
+  // Register reset spacing
+  // A register reset that follows the previous one by fewer than three reg_clk
+  // edges does not withdraw a request held through it, so the interface
+  // forbids it and the bench must never drive it.
+  int reg_released_edges;
+
+  always @(posedge reg_rst_n) reg_released_edges = 0;
+
+  always @(posedge reg_clk) if (reg_rst_n === 1'b1 && reg_released_edges < 1000) reg_released_edges++;
+
+  always @(negedge reg_rst_n)
+    if (checking && reg_released_edges < 3)
+      fail($sformatf("reg_rst_n asserted again before the third reg_clk edge since its release (%0d seen)",
+                     reg_released_edges));
+
   // Note every reset, so that access timing leaves out accesses near one
   always @(negedge core_rst_n or negedge reg_rst_n) reset_events++;
 
@@ -1051,6 +1066,152 @@ module mythen_tb;
     check_every_register(text);
   endtask
 
+  // Cut a held read by a core reset, then withdraw it by reg_rst_n just after the release
+  // From the acknowledge on, the bus carries a write to LEG_STEP or a write of 0
+  // to LEG_CTRL of the same leg. reg_rst_n falls lead ns before a reg_clk edge,
+  // which still samples reg_req high, and delay ns after core_rst_n rises, while
+  // the core still copies the held fields. Fields loaded on that edge would be
+  // executed. The edge is picked for the quarter of the core_clk cycle in which
+  // reg_rst_n falls, because the clocks return to nearly the same phase every
+  // four reg_clk cycles.
+  task automatic reset_after_core_release(int leg, bit step_bus, real delay, int band, real lead, bit hold);
+    realtime start_time;
+    realtime edge_time;
+    realtime reset_time;
+    real phase;
+    real lower;
+    logic [31:0] rdata;
+    bit done;
+    string text;
+
+    // Read LEG_STEP and keep the request up
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0 || !reg_rst_n) @(negedge reg_clk);
+    drive_request(0, step_address(leg), 0);
+    wait_ack(rdata, done);
+    if (!done) begin
+      fail($sformatf("no reg_ack for the read of LEG_STEP %0d before the core reset", leg));
+      return;
+    end
+    check_read_value(step_address(leg), rdata);
+
+    // Drive other fields under the held request
+    reg_write = 1;
+    reg_addr = step_bus ? step_address(leg) : ctrl_address(leg);
+    reg_wdata = step_bus ? step_word(leg + 5, 9, 300 + leg) : 0;
+
+    // Find the first reg_clk edge after the acknowledge that gives the core phase asked for
+    // The core reset must start at least 2 ns after the acknowledge.
+    start_time = $realtime;
+    edge_time = reg_rise_time;
+    do begin
+      edge_time += reg_period;
+      reset_time = edge_time - lead;
+      phase = reset_time - core_rise_time;
+      phase = phase - core_period * $floor(phase / core_period);
+    end while (reset_time - delay - 8.0 * core_period < start_time + 2.0 ||
+               phase < band * core_period / 4.0 || phase >= (band + 1) * core_period / 4.0);
+    text = $sformatf("read of LEG_STEP %0d cut by core_rst_n, reg_rst_n %0.2f ns after its release, %0.2f ns after core_clk, %0.3f ns before reg_clk, request ",
+                     leg, delay, phase, lead);
+    if (hold) text = {text, "held"};
+    else text = {text, "lowered"};
+    $display("%s", text);
+
+    // Cut the access with a core reset of minimum length
+    #(reset_time - delay - 8.0 * core_period - start_time);
+    assert_core_reset();
+    #(8.0 * core_period);
+    release_core_reset();
+
+    // Assert reg_rst_n and lower reg_req after the next reg_clk edge, or hold it
+    #(delay);
+    reg_rst_n = 0;
+    reg_resets++;
+    lower = (lead + 1.0) / 2.0;
+    if (!hold) begin
+      #(lower);
+      reg_req = 0;
+      #(4.0 * reg_period - lower);
+    end else begin
+      #(4.0 * reg_period);
+    end
+    reg_rst_n = 1;
+
+    // Check that a held request stays unanswered until it falls
+    if (hold) begin
+      repeat (6) begin
+        @(negedge reg_clk);
+        if (reg_ack === 1'b1) fail({"reg_ack for a request held through reg_rst_n: ", text});
+      end
+      reg_req = 0;
+    end
+    scramble_fields();
+    wait_ack_low();
+
+    // Compare every control register with the model, which the core reset set back
+    check_every_register(text);
+  endtask
+
+  // Raise a LEG_STEP write in the first cycle after reg_rst_n rises, and withdraw it by the next reset
+  // The second reset falls extra ns after the third reg_clk edge since the
+  // release, at or soon after the earliest time that the interface allows. The
+  // request stays up through that reset and after it, so no reg_ack may rise
+  // until it falls.
+  task automatic reset_at_limit(int leg, real release_offset, real extra, logic [31:0] value, inout int done_count);
+    logic [31:0] old_value;
+    logic [31:0] rdata;
+    string text;
+
+    text = $sformatf("LEG_STEP %0d write withdrawn by reg_rst_n %0.2f ns after the third reg_clk edge since the previous release",
+                     leg, extra);
+    $display("%s", text);
+    old_value = model.read(step_address(leg));
+
+    // Apply a first reset that ends release_offset ns after a reg_clk edge
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0) @(negedge reg_clk);
+    @(posedge reg_clk);
+    #(release_offset);
+    reg_rst_n = 0;
+    reg_resets++;
+    #(4.0 * reg_period);
+    reg_rst_n = 1;
+
+    // Raise the write in the first cycle after the release
+    @(negedge reg_clk);
+    drive_request(1, step_address(leg), value);
+    fork
+      begin
+        repeat (3) @(posedge reg_clk);
+        #(extra);
+        reg_rst_n = 0;
+        reg_resets++;
+        #(4.0 * reg_period);
+        reg_rst_n = 1;
+      end
+      begin
+        repeat (18) begin
+          @(negedge reg_clk);
+          if (reg_ack === 1'b1) fail({"reg_ack for a request held through reg_rst_n: ", text});
+        end
+      end
+    join
+
+    // Lower the request and wait one cycle
+    reg_req = 0;
+    scramble_fields();
+    @(negedge reg_clk);
+    wait_ack_low();
+
+    // Check that the write is done or not, and that nothing else changed
+    reg_read(step_address(leg), rdata);
+    if (rdata != value && rdata != old_value)
+      fail($sformatf("%s: LEG_STEP %0d reads %08h, expected %08h or %08h", text, leg, rdata, value, old_value));
+    if (rdata == value && value != old_value) done_count++;
+    model.write(step_address(leg), rdata);
+    check_every_register(text);
+  endtask
+
   task automatic test_reg_reset();
     logic [31:0] rdata;
     logic [31:0] old_value;
@@ -1060,6 +1221,10 @@ module mythen_tb;
     bit hold;
     real offset;
     real delays [4];
+    real leads [3];
+    real extras [6];
+    int count;
+    int done_count;
 
     start_resets(0);
     load_phase(0, 2048);
@@ -1084,7 +1249,7 @@ module mythen_tb;
     join
 
     // Raise a request in the first cycle after the release
-    @(posedge reg_clk);
+    repeat (3) @(posedge reg_clk);
     #(reg_period / 4.0);
     reg_rst_n = 0;
     reg_resets++;
@@ -1169,6 +1334,31 @@ module mythen_tb;
         withdrawn_write((d + k + 2) % LEGS, delays[d], delays[d] + 0.4, (k == 6) ? 19.5 : 7.3 + 2.0 * k,
                         WITHDRAWN_STEP ^ {8'd0, 8'(d * 7 + k), 16'd0});
     end
+
+    // Register reset in the first core cycles after a core reset cut a held read
+    // The sweep puts reg_rst_n 0 to 3 core cycles after core_rst_n rises, in
+    // quarter cycles, and in each quarter of the core_clk cycle, so that every
+    // count of core edges between the two is met.
+    leads = '{0.15, 0.475, 0.8};
+    count = 0;
+    for (int h = 0; h < 2; h++)
+      for (int b = 0; b < 4; b++)
+        for (int q = 0; q <= 12; q++) begin
+          reset_after_core_release((q + b) % LEGS, (q + h) % 2, q * core_period / 4.0, b, leads[(q + b + h) % 3], h);
+          count++;
+        end
+    $display("register reset after a core reset: %0d sequences", count);
+
+    // Register reset at the shortest spacing after the previous one
+    extras = '{0.3, 1.1, 4.0, 9.7, 14.2, 20.3};
+    count = 0;
+    done_count = 0;
+    foreach (extras[i])
+      for (int k = 0; k < 2; k++) begin
+        reset_at_limit((i + 2 * k) % LEGS, k ? 8.5 : 1.0, extras[i], step_word(i + 1, 14 - i, 40 + 8 * i + k), done_count);
+        count++;
+      end
+    $display("register reset at the shortest spacing: %0d sequences, %0d withdrawn writes done", count, done_count);
   endtask
 
   // DR-3 on the core side and a new request after a core reset
@@ -2214,6 +2404,7 @@ module mythen_tb;
     request_freezes = 0;
     reset_events = 0;
     last_release_time = 0;
+    reg_released_edges = 1000;
     timing = 0;
     timing_request_seen = 0;
     access_count = 0;

@@ -26,6 +26,7 @@ module ec_reg_bridge (
   logic reset_held;
   logic armed;
   logic request_next;
+  logic request_last;
   logic ack_sync;
   logic ack_tag_sync;
   logic ack_seen;
@@ -58,13 +59,21 @@ module ec_reg_bridge (
     end
   end
 
-  // Hold the fields from the edge that raises the request
-  // They load only on that edge, so that a register reset, which clears
-  // request at once, cannot let the bus of a withdrawn request into the
-  // fields while the core may still be copying them. They hold until the
-  // next request rises.
+  // The request as the last edge left it, cleared on the edges of a reset
+  // A register reset clears request at once, but not this copy, so the
+  // edge after the reset's assertion still sees a request that was up.
   always_ff @(posedge reg_clk) begin
-    if (request_next && !request) begin
+    request_last <= request_next & rst_n;
+  end
+
+  // Hold the fields from the edge that raises the request
+  // They load only on that edge, out of reset, and never on an edge of a
+  // register reset: the first edge of a reset still sees request_last of the
+  // request that the reset withdrew, and the later ones see rst_n low. So a
+  // register reset leaves the fields as they are while the core may still be
+  // copying them. They hold until the next request rises.
+  always_ff @(posedge reg_clk) begin
+    if (rst_n && request_next && !request_last) begin
       write <= reg_write;
       addr <= reg_addr;
       wdata <= reg_wdata;

@@ -421,9 +421,9 @@ module reg_port_miter (
 
 `ifdef SPACED_RESETS
   // Release reg_rst_n for at least three reg_clk samples between resets
-  // The register side clears reset_held on the third sample. A reset before
-  // it keeps the low samples that armed took in the previous reset, and
-  // lets a request that the new reset withdrew pass once it ends.
+  // The interface requires this spacing. The register side clears
+  // reset_held on the third sample, and a reset before it keeps the low
+  // samples that armed took in the previous reset.
   always @* begin
     if (step != 4'd0 && reg_rst_prev && !reg_rst_n) begin
       assume (reg_high == 2'd3);

@@ -243,21 +243,44 @@ Faults found in the flow
        apart. ``reg_answer`` itself is refuted on that bridge by F-4. Build
        Z2 signed off that commit's layout with the budgets of commit 80353cf
        (runs/signoff9.rst).
-   * - F-4 The register bridge of commit 40146c4 has two more faults, shown
-       only by the formal checks of runs/mutant_proofs.rst. On the first
-       ``reg_clk`` edge of a register reset, ``request`` is already cleared
-       and ``armed`` still set, so the held fields load the bus of a request
-       that the host still holds after its acknowledge, and a core leaving
-       its own reset can repeat that access with the new fields. A second
-       register reset less than one ``reg_clk`` cycle after the first one's
-       release leaves ``armed`` with its old samples, so a request that the
-       reset withdrew is passed on with changed fields and acknowledged.
+   * - F-4 Two faults of the register bridge after register resets. On the
+       first ``reg_clk`` edge of a register reset, ``request`` was already
+       cleared and ``armed`` still set, so the held fields loaded the bus of
+       a request that the host still held after its acknowledge, and a core
+       leaving its own reset could execute that access with the new fields.
+       A second register reset before the third ``reg_clk`` edge after the
+       first one's release left ``armed`` with its old samples, so a request
+       held through it was passed on without ``reg_req`` seen low.
      - high
-     - Not mended in the layout. Loading the fields only while the register
-       domain is out of reset (``rst_n`` high) proved ``reg_fields_spaced``
-       on a scratch copy of the bridge. No change was tried for the short
-       release.
-     - ``reg_fields``, ``reg_fields_spaced``, ``reg_answer``,
-       ``reg_answer_modes`` and ``reg_answer_aligned`` are refuted on the
-       bridge of commit 40146c4, and ``formal/mutants/run_proofs.py`` exits
-       1. No bench run shows either fault.
+     - The fields load only with the register domain out of reset and where
+       ``request_last``, a copy of the request that a reset clears only on a
+       ``reg_clk`` edge, is low, so no edge of a reset loads them (commit
+       614bdf4). The second fault is excluded by the interface rather than
+       mended: ``reg_rst_n`` must stay released across three rising
+       ``reg_clk`` edges between resets (Resets table of doc/interface.rst).
+     - Run ``reg_reset`` ends with 104 sequences that cut a held read by a
+       core reset and assert ``reg_rst_n`` 0 to 3 core cycles after its
+       release, just before a ``reg_clk`` edge, with the bus carrying a
+       write and every control register read back after each. 62 fail on
+       the bridge of commit e3f7f8b and none on that of 614bdf4. Twelve
+       further sequences assert a second reset at the shortest spacing with
+       the request held, and fail on any ``reg_ack`` before ``reg_req``
+       falls. A bench monitor fails any closer reset. The formal checks
+       ``reg_answer``, ``reg_answer_modes``, ``reg_answer_aligned`` and
+       ``reg_fields`` assume that spacing, and ``reg_answer_close`` and
+       ``reg_fields_close`` show the fault without it (runs/mutant_proofs.rst,
+       runs/reg_bridge_faults.rst).
+   * - F-5 The first edge of a register reset is decided by two registers
+       that both sample the asynchronously asserted ``rst_n``: ``reset_held``
+       and ``armed``. Where the reset falls so close to a ``reg_clk`` edge
+       that ``reset_held`` takes it and ``armed`` does not, ``armed`` is not
+       cleared for that reset, and a request held through it is passed on
+       after the reset without ``reg_req`` seen low.
+     - medium
+     - Not mended. Deciding the first edge from ``reset_held`` alone, one
+       edge later and with that edge's sample of ``reg_req`` kept, would
+       remove the race. The window is the difference between the two
+       registers' input paths from ``rst_n`` and has not been measured.
+     - None. The bench and the formal harness take a reset assertion as seen
+       by every register on the same edge, so neither can show it. Found by
+       reading the RTL.

@@ -152,3 +152,82 @@ Not checked
   same way are not covered.
 * After a first failure, later read-backs in ``reg_reset`` repeat the damage
   of the earlier write, because the model is not corrected.
+
+Register reset just after a core reset
+======================================
+
+Commit 614bdf4 mends a third fault of the same kind. The requester holds an
+acknowledged read of ``LEG_STEP`` and drives a write on the bus, which the
+handshake allows once ``reg_ack`` has risen. A core reset cuts the access and
+is released, and ``reg_rst_n`` falls a fraction of a nanosecond before a
+``reg_clk`` edge while ``reg_req`` is still high. On that edge ``request`` was
+already cleared by the reset and ``armed`` still set, so the old bridge loaded
+the bus into the held fields. The core, which left its own reset on the next
+edges and still saw the request through its synchronizer, executed the write.
+The fields now load only with ``rst_n`` high and where ``request_last`` is low.
+``request_last`` follows the request but is cleared by a reset only on an
+edge, so it is still high on the first edge of the reset.
+
+Run ``reg_reset`` now ends with 104 such sequences: reads of ``LEG_STEP``
+with a write to ``LEG_STEP`` or a write of 0 to ``LEG_CTRL`` of the same leg
+on the bus, ``reg_rst_n`` 0 to 3 core cycles after ``core_rst_n`` rises in
+quarter-cycle steps, 0.15, 0.475 or 0.8 ns before the ``reg_clk`` edge, in
+each quarter of the ``core_clk`` cycle, and ``reg_req`` lowered just after
+that edge or held through the reset. The ``reg_clk`` edge is chosen for the
+core phase, because the clocks return to nearly the same phase every four
+``reg_clk`` cycles. Every control register is read back after each
+sequence, and a held request must get no ``reg_ack`` until it falls.
+
+Register resets close together
+------------------------------
+
+``armed`` is cleared on the first edge of a reset, found from the
+synchronized reset of the previous edge. That stays asserted until the third
+``reg_clk`` edge after a release, so a second reset asserted before it keeps
+the low samples of the first one, and a request held through it is passed on
+and acknowledged. The RTL is not changed for this. The interface now requires
+``reg_rst_n`` to stay released across three rising ``reg_clk`` edges between
+resets, and a monitor in the bench fails any reset closer than that. The
+first-access step of ``reg_reset`` asserted its reset one edge after the
+previous release and now waits three edges. Twelve sequences at the end of
+``reg_reset`` raise a write in the first cycle after a release and assert the
+next reset 0.3 to 20.3 ns after the third edge, with ``reg_req`` held through
+it. Any ``reg_ack`` before ``reg_req`` falls fails the run, and afterwards
+``LEG_STEP`` must hold the old or the new value with every other register
+unchanged.
+
+Results
+-------
+
+``signoff run signoff/mythen_ec.toml --only design,bench`` with the new bench.
+On a copy with the bridge of commit e3f7f8b, only ``reg_reset`` fails, first
+with::
+
+    BENCH FAIL at 366983.170 ns (core edge 50479): read of LEG_STEP 1 cut by core_rst_n, reg_rst_n 1.82 ns after its release, 0.61 ns after core_clk, 0.475 ns before reg_clk, request lowered: 815 reads 00012d96, expected 00040084
+
+With ``+max_errors=1000`` the run fails 62 of the 104 sequences, 30 with the
+request lowered and 32 with it held. Counted by the ``core_clk`` edges
+between the core reset's release and the fall of ``reg_rst_n``, all 32
+sequences with one edge fail, 30 of the 32 with two, and none of the 40 with
+none or three. The twelve sequences at the shortest spacing pass
+on both bridges. On a copy of the bench that asserts the second reset one
+edge after the release, the monitor fails first, and the held request is
+then acknowledged::
+
+    BENCH FAIL at 744993.470 ns (core edge 102475): reg_rst_n asserted again before the third reg_clk edge since its release (1 seen)
+    BENCH FAIL at 745243.170 ns (core edge 102509): reg_ack for a request held through reg_rst_n: LEG_STEP 0 write withdrawn by reg_rst_n 0.30 ns after the third reg_clk edge since the previous release
+
+With the bridge of commit 614bdf4 all twelve runs pass at 12 and at 16
+lanes (``PASS bench 16 of 16 items passed``). The simulated time of
+``reg_reset`` grew from 361 to 793 us, and all twelve runs take 1.75 to 2.5 s
+of processor time together.
+
+Not checked
+-----------
+
+* Of the twelve writes withdrawn at the shortest spacing, eleven were
+  executed, so the outcome where the core never saw the request is met once.
+* The sequences after a core reset put only ``LEG_STEP`` and ``LEG_CTRL``
+  writes on the bus.
+* A reset that falls within the setup and hold window of a ``reg_clk`` edge
+  is not modelled by the bench (F-5 in doc/design_review.rst).

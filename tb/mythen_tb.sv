@@ -1613,6 +1613,81 @@ module mythen_tb;
     end
   endtask
 
+  // Write LEG_STEP, drive another write under the held request, and cut it by a core reset
+  // The core repeats the cut write after the reset with the fields held when
+  // the request rose, so the bus fields that follow the acknowledge must not
+  // reach LEG_STEP of another leg or LEG_CTRL of the same leg.
+  task automatic repeated_write_sequence(int n);
+    int leg;
+    int other_leg;
+    bit ctrl_bus;
+    int offset;
+    real lag;
+    logic [11:0] bus_addr;
+    logic [31:0] bus_data;
+    logic [31:0] value;
+    logic [31:0] rdata;
+    bit done;
+    string text;
+
+    leg = (n + n / 4) % LEGS;
+    other_leg = (leg + 1 + (n / 2) % 3) % LEGS;
+    ctrl_bus = n % 2;
+    offset = 1 + n % 3;
+    lag = 1.3 + 2.1 * (n % 4);
+    value = step_word(5 + n % 3, 9 + n % 4, 200 + 37 * n);
+    bus_addr = ctrl_bus ? ctrl_address(leg) : step_address(other_leg);
+    bus_data = ctrl_bus ? 32'd0 : step_word(7, 12, 900 + n);
+    text = $sformatf("LEG_STEP %0d write cut by core_rst_n %0d reg_clk cycles and %0.1f ns after reg_ack, bus on %s %0d",
+                     leg, offset, lag, ctrl_bus ? "LEG_CTRL" : "LEG_STEP", ctrl_bus ? leg : other_leg);
+    $display("%s", text);
+
+    // Write LEG_STEP and keep the request up
+    @(negedge reg_clk);
+    while (reg_ack !== 1'b0 || !reg_rst_n) @(negedge reg_clk);
+    drive_request(1, step_address(leg), value);
+    wait_ack(rdata, done);
+    if (!done) begin
+      fail({"no reg_ack before the core reset: ", text});
+      reg_req = 0;
+      return;
+    end
+    model.write(step_address(leg), value);
+
+    // Drive another write under the held request
+    reg_write = 1;
+    reg_addr = bus_addr;
+    reg_wdata = bus_data;
+
+    // Cut the access with a core reset of minimum length
+    repeat (offset) @(negedge reg_clk);
+    #(lag);
+    assert_core_reset();
+    #(8 * core_period);
+    release_core_reset();
+
+    // Wait for reg_ack to fall, then for the repeated write's acknowledge
+    for (int i = 0; reg_ack !== 1'b0; i++) begin
+      @(negedge reg_clk);
+      if (i > ACK_TIMEOUT) begin
+        fail({"reg_ack stays high after the core reset: ", text});
+        break;
+      end
+    end
+    wait_ack(rdata, done);
+    reg_req = 0;
+    scramble_fields();
+    wait_ack_low();
+    if (!done) begin
+      fail({"no reg_ack for the repeated write: ", text});
+      return;
+    end
+    model.write(step_address(leg), value);
+
+    // Compare every control register with the model
+    check_every_register(text);
+  endtask
+
   task automatic test_stale_ack();
     int count;
 
@@ -1650,6 +1725,10 @@ module mythen_tb;
     end
     $display("held request: %0d sequences", count);
     check_reset_registers();
+
+    // Repeat a cut write with other fields on the bus
+    $display("repeated write: LEG_STEP cut by a core reset, other fields on the bus");
+    for (int n = 0; n < 8; n++) repeated_write_sequence(n);
   endtask
 
   // Minimum reset lengths from a random start

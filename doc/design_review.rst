@@ -9,8 +9,8 @@ tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
 argument. ``designs/mythen_ec.json`` lists twelve runs (``min_resets`` with
-two seeds). In build Z2, a ``make signoff`` at commit 80353cf
-(runs/signoff9.rst), the sign-off run of each level passed its ``bench``
+two seeds). In build Z3, a ``make signoff`` at commit a948d70
+(runs/signoff10.rst), the sign-off run of each level passed its ``bench``
 check, which runs them on the RTL at 12 lanes, and its ``gatesim`` check,
 which runs the bench on the synthesized and the routed netlists. ``make
 bench-lanes16`` runs the same runs at 16 lanes within ``make ci``.
@@ -240,9 +240,8 @@ Faults found in the flow
        high (R2-5), the bench's 90 held-request sequences at the end of
        ``stale_ack`` pass, and the formal check ``reg_answer_spaced`` is
        proved where register resets are at least three ``reg_clk`` samples
-       apart. ``reg_answer`` itself is refuted on that bridge by F-4. Build
-       Z2 signed off that commit's layout with the budgets of commit 80353cf
-       (runs/signoff9.rst).
+       apart. With the bridge of commit 614bdf4 and register resets spaced as
+       the interface requires, ``reg_answer`` is proved (F-4).
    * - F-4 Two faults of the register bridge after register resets. On the
        first ``reg_clk`` edge of a register reset, ``request`` was already
        cleared and ``armed`` still set, so the held fields loaded the bus of
@@ -265,7 +264,10 @@ Faults found in the flow
        the bridge of commit e3f7f8b and none on that of 614bdf4. Twelve
        further sequences assert a second reset at the shortest spacing with
        the request held, and fail on any ``reg_ack`` before ``reg_req``
-       falls. A bench monitor fails any closer reset. The formal checks
+       falls. A bench monitor fails any closer reset. Eight sequences at
+       the end of ``stale_ack`` repeat a write cut by a core reset while the
+       bus carries another write, which fails a held address that follows
+       the bus. The formal checks
        ``reg_answer``, ``reg_answer_modes``, ``reg_answer_aligned`` and
        ``reg_fields`` assume that spacing, and ``reg_answer_close`` and
        ``reg_fields_close`` show the fault without it (runs/mutant_proofs.rst,

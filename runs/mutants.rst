@@ -537,3 +537,31 @@ with the older bridge are scratch copies outside the repository. The bound
 rests on the latency table of the plan: a change to the stages between the
 write-back of group 7 and ``cnv_valid`` must change
 ``VALID_AFTER_WRITE_BACK`` in the bench with it.
+
+The held address survivor at the bridge of 614bdf4
+--------------------------------------------------
+
+The top's sign-off run of build Z3 with the bench of commit 9418bd2 drew a
+new control survivor in the field load of the register bridge::
+
+    note: survivor 96 (control): rtl/ec_reg_bridge.sv:76: 'rst_n && request_next && !request_last' stuck at 1 as the condition of 'if (rst_n && request_next && !request_last) begin', in the logic of u_reg_bridge.addr
+
+The mutant loads the held address, but not the write flag or the data, on
+every ``reg_clk`` edge. Every bench sequence that changes the bus after
+``reg_ack`` started with a read, and a read that the core repeats at another
+address after a core reset shows nothing. Commit a948d70 adds eight
+sequences at the end of ``stale_ack``: a ``LEG_STEP`` write is held past
+``reg_ack`` while the bus carries a write to ``LEG_STEP`` of another leg or a
+write of 0 to ``LEG_CTRL`` of the same leg, a core reset of minimum length
+cuts it 1 to 3 cycles and 1.3 to 7.6 ns after the acknowledge, the core
+repeats it, and every control register is read back. On a scratch copy with
+the mutant, ``stale_ack`` fails at the first of them::
+
+    BENCH FAIL at 115143.170 ns (core edge 15838): LEG_STEP 0 write cut by core_rst_n 1 reg_clk cycles and 1.3 ns after reg_ack, bus on LEG_STEP 1: 811 reads 00040084, expected 0000c895
+
+In the top's sign-off run of ``make signoff`` at commit a948d70 the mutant
+is caught. The survivors there are those of build Z2 (``u_signs.tag``, the
+partition's SRAM select, the stuck clear of ``ack_low`` and ``pass_step``,
+numbered 3, 24, 99 and 102 in this draw), and the top catches 28 of 30 and
+18 of 20 control mutants, against 28 of 30 and 17 of 20 with the bench of
+9418bd2.

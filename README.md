@@ -12,7 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build Z2 in runs/signoff9.rst,
+The picture is the routed top level of build Z3 in runs/signoff10.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the
@@ -26,46 +26,37 @@ port budgets.
 
 ## Status
 
-Build Z2 of runs/signoff9.rst, a `make signoff` at commit 80353cf from an
-empty build folder, gives **SIGNOFF PASS** for the partition `mythen_leg`
-(28 checks) and the top `mythen_ec` (30 checks, DRC with the kit's extra
-rules included). signoff/pending is empty. The project's own checks passed
-on build Z2's layout, run by hand with the same targets while the top's
-sign-off run was in its DRC: flat timing in all four contexts, the scan and
-reset simulations of both levels, the floorplan checks and the strict
-antenna deck on both GDS files, and the IR sum once the top's run had
-ended. `make signoff` then ran all of them again, with the top's views, and
-passed as a whole (`signoff: both sign-off runs and the project's checks
-passed`). Build Z, the same RTL and flow with the partition budgets of the
-two earlier moves (commit 40146c4), passed `make signoff` as a whole, both
-sign-off runs and every project check.
+Build Z3 of runs/signoff10.rst gives **SIGNOFF PASS** for the partition
+`mythen_leg` (28 checks) and the top `mythen_ec` (30 checks, DRC with the
+kit's extra rules included), and signoff/pending is empty. Its layout was
+made by `make signoff-build` at commit 614bdf4 from an empty build folder.
+`make signoff` at commit a948d70, which changes only the bench, the formal
+checks and the documents, found every flow stage of a copy of that layout
+up to date and ran both sign-off runs and the project's own checks, and
+passed as a whole: flat timing in all four contexts, the IR sum, the scan
+and reset simulations of both levels, the top's views, the floorplan checks
+of both levels and the strict antenna deck on both GDS files.
 
-Build Z2 holds two changes over build Y. The register bridge loads the held
-request fields only on the edge that raises a request, so a register reset
-in the first cycle of a request cannot let the bus into them while the core
-copies them, and it takes an acknowledge only on an edge where `reg_req` is
-still high, so an acknowledge that the core repeats after a core reset never
-answers the next request (commit 40146c4, runs/reg_bridge_faults.rst).
-Formal checks show two further faults of the bridge after register resets,
-which are not mended (F-4, open items). The partition's port budgets were
-moved once, from the first budget, by flat timing of build Z, which is the
-same design with the budgets of two earlier moves (commit 80353cf,
-runs/rebudget.rst). The top's final stage is now written from its ECO stage,
-whose hold repair also covers the shift-mode removal check on `core_rst_n`.
+The register port meets its outcome table after resets of either domain.
+The held request fields load only on the `reg_clk` edge that raises a
+request, out of reset, so no register reset lets the bus into them. Once
+released, `reg_rst_n` must stay high across three rising `reg_clk` edges
+before it is asserted again (doc/interface.rst, Resets). The bench holds to
+that and the formal checks assume it. The bench runs `stale_ack` and
+`reg_reset` cover the outcomes after core and register resets
+(runs/reg_bridge_faults.rst), and the formal checks of the register port
+give their expected results except two with clocks outside the
+specification (runs/mutant_proofs.rst).
 
-Two clean builds of one commit in different folders gave the same databases
-byte for byte on the previous machine (builds F and G, runs/repeat.rst),
-since every OpenROAD stage runs at a fixed path with a fixed environment and
-the repairing stages run on one thread. On this machine the partition of
-build Z differs from the partition of builds U, W and Y at the same flow
-(global-route overflow 58 against 52), so runs do not repeat across
-machines.
+Two clean builds of one commit gave the same databases byte for byte on one
+machine (builds F and G, runs/repeat.rst). Builds on different machines can
+differ.
 
-**RTL freeze.** The RTL was frozen at commit d867194. It has changed three
-times since, at commit a6bca87 for the failing bench run `stale_ack`, at
-commit ec9f6cd for a formal counterexample to that fix, and at commit
-40146c4 for the two register-bridge faults after resets. The
-outline that 53% placed utilization in the partition gives, derived in
+**RTL freeze.** The RTL was frozen at commit d867194. Each change since
+mends a fault of the register port that a bench run, a formal check or a
+simulation showed (runs/stale_ack.rst, runs/reg_bridge_faults.rst,
+runs/mutant_proofs.rst).
+The outline that 53% placed utilization in the partition gives, derived in
 `doc/plan.rst` under "Outline at RTL freeze":
 
 | Level | Width | Height | Area |
@@ -78,60 +69,73 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z2 |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z3 |
 | Strobe to cleaned sample | 32 cycles | 28 | same |
-| Cells, four partitions and top | about 88,000 | 88,813 synthesized (4 x 19,104 + 12,397) | both sign-off runs of build Z2 |
-| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z2; survivors in runs/mutants.rst, proved equal to the original in runs/mutant_proofs.rst except where that record says otherwise |
+| Cells, four partitions and top | about 88,000 | 88,814 synthesized (4 x 19,104 + 12,398) | both sign-off runs of build Z3 |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z3; survivors in runs/mutants.rst and runs/signoff10.rst |
 | Mutants, control | 14 of 20 | 18 of 20 (20 of 20 in the partition's run) | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
 | Register access time | 16 `reg_clk` cycles, 24 for a freeze of an adapting leg | 12 and 16 at most | every bench run, runs/reg_bridge_faults.rst |
-| Partition setup, slow corner, extracted | slack 0 | +0.251 ns | partition sign-off run, build Z2 |
+| Partition setup, slow corner, extracted | slack 0 | +0.251 ns | partition sign-off run, build Z3 |
 | Partition hold, fast corner, extracted | slack 0 | +0.055 ns func, +0.038 ns shift | same |
 | Partition clock slew, typical corner | 150 ps | 104 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
 | Partition power, typical corner, workload | - | 20.89 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z2 |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z3 |
 | Partition global-route overflow | 0 | 41 cells, over the SRAM pair | same |
-| Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z2's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z2 |
-| Top setup, slow corner, extracted | slack 0 | +0.397 ns | top sign-off run, build Z2 |
-| Top hold, fast corner, extracted | slack 0 | +0.120 ns func, +0.072 ns shift | same |
+| Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z3's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z3 (runs/signoff10.rst) |
+| Top setup, slow corner, extracted | slack 0 | +0.291 ns | top sign-off run, build Z3 |
+| Top hold, fast corner, extracted | slack 0 | +0.034 ns func, +0.034 ns shift | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 96.90 mW | same |
+| Top power, typical corner, workload | - | 96.95 mW | same |
 | Top DRC | no marker | 0 markers | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z2 |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.251 ns (func, slow), hold +0.059 ns (fast) | `make flat-timing`, build Z2 |
-| Static IR drop, sum of both levels | 3% | 0.058% (partition) + 1.087% (top) = 1.145% on VDD, 0.313% on VSS | `make ir-sum`, build Z2 |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z2 |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z2 |
-| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z2 |
-| Synchronizer MTBF, slow corner | 1e4 years each | 1.68e13 years lowest (the request synchronizer) | `make mtbf` on build Z2's slacks, runs/signoff9.rst |
-| Register port, stale acknowledge (F-3, R2-5) | no `reg_ack` for another request | no failure in 198 stale-acknowledge sequences and 28 withdrawn writes in the bench; formal results in runs/mutant_proofs.rst | bench runs `stale_ack` and `reg_reset` in both sign-off runs of build Z2 |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z3 |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.156 ns (func, slow), hold +0.034 ns (fast) | `make flat-timing`, build Z3 |
+| Static IR drop, sum of both levels | 3% | 0.058% (partition) + 0.933% (top) = 0.991% on VDD, 0.328% on VSS | `make ir-sum`, build Z3 |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z3 |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z3 |
+| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z3 |
+| Synchronizer MTBF, slow corner | 1e4 years each | 1.60e13 years lowest (the request synchronizer) | `make mtbf` on build Z3's slacks, runs/signoff10.rst |
+| Register port after core and register resets (F-3, F-4, R2-5) | no `reg_ack` for another request, no access with fields that no request carried | no failure in 206 sequences after core resets (`stale_ack`), 28 withdrawn writes, 104 register resets just after a core reset and 12 at the shortest reset spacing (`reg_reset`); formal answer and field checks proved with resets spaced as the interface requires | bench in both sign-off runs of build Z3, runs/reg_bridge_faults.rst, runs/mutant_proofs.rst |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
 
 ## Open items
 
-- The partition's fast-corner hold in shift mode is +0.038 ns in build Z2.
-  The ECO stage times the functional constraints, so the scan paths keep
-  their margin from global route.
-- The top's ECO repairs the shift-mode removal check on `core_rst_n` only
-  below its 0.05 ns margin. Other paths that only shift mode times are not
-  repaired, and the top's shift-mode hold is +0.072 ns in build Z2.
+- A register reset asserted again before the third rising `reg_clk` edge
+  after the previous one's release keeps the low samples of `reg_req` that
+  the register side took in that reset, so a request held through it is
+  passed on. The RTL is not changed for this: the interface requires the
+  spacing (doc/interface.rst, Resets), and the bench fails any closer reset.
+- The first edge of a register reset is decided by two registers that both
+  sample the asynchronously asserted `rst_n`. A reset that falls so close
+  to a `reg_clk` edge that one takes it and the other does not leaves a
+  request held through it to be passed on (F-5 in doc/design_review.rst).
+  The window has not been measured, and neither the bench nor the formal
+  harness models it.
 - The held request fields cross on the argument that the next request rises
   at least one `reg_clk` period after the previous one fell. Right after a
   core reset, the core can copy the fields on the first edge at which it
   sees a request that is already falling. Within the 7.27 ns bound on paths
   between the clocks that copy could meet the fields of a request raised one
-  cycle later. In build Z2 the request's crossing takes about 0.9 ns (its
-  first stage has 6.363 ns of slack), which leaves 4.5 ns, but no check
+  cycle later. In build Z3 the request's first stage has 6.358 ns of slack,
+  so its crossing takes about 0.9 ns, which leaves 4.5 ns, but no check
   holds the layout to that.
-- The `echo_est` -min budget is -0.01 ns, which builds Z and Z2 meet
-  (`make rebudget`), but builds R and S needed -0.039 ns at `u_leg3`. A
-  later top placement can miss it while flat timing passes
-  (runs/rebudget.rst).
-- The top's route stage took 27 minutes in build Z2, against 2 hours 10
+- The partition's fast-corner hold in shift mode is +0.038 ns in build Z3.
+  The ECO stage times the functional constraints, so the scan paths keep
+  their margin from global route.
+- The top's fast-corner hold is +0.034 ns in build Z3, on the path from
+  the first to the second stage of the top's core reset synchronizer
+  (`u_reset_sync.stage1` to `g_leg[0].u_control.rst_n`, its data and scan
+  inputs). The ECO stage leaves it, because synchronizer stage nets are
+  kept free of repair cells, and it does not repair paths that only shift
+  mode times either.
+- The `echo_est` -min budget is -0.01 ns, which build Z3 meets (`make
+  rebudget`), but builds R and S needed -0.039 ns at `u_leg3`. A later top
+  placement can miss it while flat timing passes (runs/rebudget.rst).
+- The top's route stage took 27 minutes in build Z3, against 2 hours 10
   minutes in builds R and S, where the detailed router's violations lay in
   one patch of about 20 by 30 um above `u_leg1`'s north edge. Its cause was
   not found, so another placement may form it again (runs/signoff6.rst).
@@ -143,26 +147,15 @@ finding or a failing test.
 - The antenna margins of the route stage (5% at cell pins, 35% at macro
   pins) rest on the sites of builds C and D, where OpenROAD's checker read
   an SRAM pin at 149.2 that the strict deck read at 211.2 (runs/antenna.rst).
-- The register bridge of build Z2 has two faults that only the formal checks
-  show (F-4 in doc/design_review.rst, runs/mutant_proofs.rst). On the first
-  `reg_clk` edge of a register reset the held fields load the bus of a
-  request that the host still holds after its acknowledge, and a core that
-  leaves its own reset can then repeat that access with the new fields. A
-  second register reset less than one `reg_clk` cycle after the first one's
-  release lets a withdrawn request through with changed fields. Neither is
-  mended, and no bench run shows either. The checks `reg_answer`,
-  `reg_answer_modes`, `reg_answer_aligned`, `reg_fields` and
-  `reg_fields_spaced` are refuted; `reg_answer_spaced`, with register resets
-  at least three cycles apart, is proved.
-- `formal/mutants/run_proofs.py` exits 1: besides those five checks, two
-  checks of the `ack_low` mutant with clocks looser than the specification's
-  are refuted, since a register cycle of two core cycles or less lets the
-  mutant show. The three partition checks (`leg_select`, `leg_enable`,
-  `seq_step`) are undecided at their 30-minute limit on this machine, and
-  proved with a 2-hour limit in a scratch copy. Every proof rests on its
-  harness's assumptions about the neighbouring level, and the register
-  port's on a crossing model that bounds every path between the clocks by
-  one core period.
+- `formal/mutants/run_proofs.py` exits 1. Two checks of the `ack_low`
+  mutant with clocks looser than the specification's are refuted, since a
+  register cycle of two core cycles or less lets the mutant show. The three
+  partition checks (`leg_select`, `leg_enable`, `seq_step`) were undecided
+  at their 30-minute limit on the bridge of commit 40146c4 and proved with a
+  2-hour limit in a scratch copy, and were not run again since, as no
+  partition file changed. Every proof rests on its harness's assumptions
+  about the neighbouring level, and the register port's on a crossing model
+  that bounds every path between the clocks by one core period.
 - The partition bench that catches the partition's pass-phase mutant is an
   extra bench, which a release run does not count.
 
@@ -192,7 +185,7 @@ floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
 on both levels. It passed in about 7 minutes on 15 cores, beside two
-builds, in a fresh clone at commit a8ea5d1, with an empty HOME.
+sign-off runs, in a fresh clone at commit a948d70, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
@@ -201,11 +194,11 @@ views, the floorplan check on both routed databases and the strict antenna
 check of both GDS files, and fails if any of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
-build Z2 of runs/signoff9.rst, on seven threads beside another build and
-formal runs, the partition took 24 minutes to its views, the top 40 to GDS
-(27 in its route stage), the partition's sign-off run 18, and the top's
-2 hours 31 minutes, most of it in one single-threaded rule set of the kit's
-DRC deck on the flat assembled GDS (`extra4.drc`). The top's route stage
+build Z3 of runs/signoff10.rst, on seven threads beside formal runs and
+another sign-off run, the partition took 23 minutes to its views, the top
+37 to GDS (27 in its route stage), the partition's sign-off run 15, and the
+top's 2 hours 9 minutes, most of it in one single-threaded rule set of the
+kit's DRC deck on the flat assembled GDS (`extra4.drc`). The top's route stage
 took 2 hours 10 minutes in builds R and S (see the open items).
 
 | Command | Result |
@@ -222,7 +215,7 @@ took 2 hours 10 minutes in builds R and S (see the open items).
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
 | `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels' are) |
 | `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst), on the slacks in `scripts/mtbf/synchronizers.csv`, which `SYNC_RUN=build/signoff/LEVEL openroad -no_init -exit scripts/mtbf/sync_slack.tcl` reads from a sign-off run |
-| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, 62 minutes on four processes beside a build; exits 1 unless every check gives its expected result, which ten checks do not (runs/mutant_proofs.rst and the open items) |
+| `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, about an hour on four processes beside a build; exits 1 unless every check gives its expected result, which the two register port checks with loose clocks and, at the default 30-minute limit, the three partition checks do not (runs/mutant_proofs.rst and the open items) |
 | `make top-image-final` | the picture above |
 | `make BLOCK=mythen_leg image-final` | the routed partition's picture |
 | `make top-views` | the top's abstract and one timing view per corner, for chip integration |

@@ -185,7 +185,8 @@ floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, and `signoff run --early`
 on both levels. It passed in about 7 minutes on 15 cores, beside two
-sign-off runs, in a fresh clone at commit a948d70, with an empty HOME.
+sign-off runs, in a fresh clone at commit a948d70, and again alone at
+commit 5bea066, with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat

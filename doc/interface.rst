@@ -302,10 +302,15 @@ The partitions can leave reset one cycle apart from the top, which is harmless
 because each partition takes its slot parity from the top (``seq_slot``).
 
 The register domain enters reset at once and leaves it through a two-stage
-synchronizer on ``reg_clk``. With ``test_mode`` at 1 the synchronizer is
-bypassed and ``reg_rst_n`` drives the register domain directly, so that
-shifting chain 8, which holds the synchronizer, never resets the flip-flops
-behind it. Hold ``reg_rst_n`` high during scan shift.
+synchronizer on ``reg_clk``. The register side also sees each reset through a
+second two-stage synchronizer, which holds requests back for two more edges
+after the release. A request that is up after a reset is therefore passed to
+the core on the fifth ``reg_clk`` edge after ``reg_rst_n`` rises at the
+earliest. With ``test_mode`` at 1 the first synchronizer is bypassed and
+``reg_rst_n`` drives the register domain directly, so that shifting chain 8,
+which holds the synchronizer, never resets the flip-flops behind it. A request
+is then passed on the third edge after ``reg_rst_n`` rises. Hold ``reg_rst_n``
+high during scan shift.
 
 Outcomes where requests meet
 ----------------------------

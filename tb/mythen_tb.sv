@@ -1156,7 +1156,9 @@ module mythen_tb;
   // The second reset falls extra ns after the third reg_clk edge since the
   // release, at or soon after the earliest time that the interface allows. The
   // request stays up through that reset and after it, so no reg_ack may rise
-  // until it falls.
+  // until it falls. Every extra is shorter than two reg_clk periods, so the
+  // second reset falls before the fifth edge since the release, which is the
+  // earliest that the write can reach the core. The write is therefore never done.
   task automatic reset_at_limit(int leg, real release_offset, real extra, logic [31:0] value, inout int done_count);
     logic [31:0] old_value;
     logic [31:0] rdata;
@@ -1203,10 +1205,11 @@ module mythen_tb;
     @(negedge reg_clk);
     wait_ack_low();
 
-    // Check that the write is done or not, and that nothing else changed
+    // Check that the write is not done, and that nothing else changed
     reg_read(step_address(leg), rdata);
-    if (rdata != value && rdata != old_value)
-      fail($sformatf("%s: LEG_STEP %0d reads %08h, expected %08h or %08h", text, leg, rdata, value, old_value));
+    if (rdata != old_value)
+      fail($sformatf("%s: LEG_STEP %0d reads %08h, expected %08h since the write was withdrawn before the fifth reg_clk edge",
+                     text, leg, rdata, old_value));
     if (rdata == value && value != old_value) done_count++;
     model.write(step_address(leg), rdata);
     check_every_register(text);
@@ -2356,6 +2359,11 @@ module mythen_tb;
       fail($sformatf("first read after reg_rst_n with test_mode %b: %08h", test_mode, rdata));
   endtask
 
+  // Time the first read after reg_rst_n against a plain read
+  // A plain read is passed to the core on the first edge that samples it. After
+  // a reset it is passed on the fifth edge at the earliest, or on the third in
+  // test mode, so it takes at least 4 or exactly 2 more edges. The two ranges
+  // stay apart while plain reads spread over no more than two edge counts.
   task automatic check_reg_reset_delay(int steady_min, int steady_max);
     int cycles;
     for (int k = 0; k < 4; k++) begin
@@ -2363,13 +2371,13 @@ module mythen_tb;
       $display("  test_mode %b, release %0.1f ns after reg_clk: reg_ack %0d edges after the request",
                test_mode, 1.0 + 2.3 * k, cycles);
 
-      // The synchronizer holds the request back by two edges unless test mode passes around it
-      if (test_mode && cycles > steady_max)
-        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose in test mode, %0d at most without a reset",
-                       cycles, steady_max));
-      if (!test_mode && cycles < steady_min + 2)
-        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose, %0d at least with the synchronizer",
-                       cycles, steady_min + 2));
+      // Two more edges in test mode, four or more otherwise
+      if (test_mode && (cycles < steady_min + 2 || cycles > steady_max + 2))
+        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose in test mode, %0d to %0d with the first synchronizer bypassed",
+                       cycles, steady_min + 2, steady_max + 2));
+      if (!test_mode && cycles < steady_min + 4)
+        fail($sformatf("reg_ack %0d edges after a request raised as reg_rst_n rose, %0d at least with both synchronizers",
+                       cycles, steady_min + 4));
     end
   endtask
 

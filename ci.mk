@@ -22,7 +22,8 @@ ci-function:
 ci-leg-place:
 	$(MAKE) BLOCK=mythen_leg NUM_THREADS=$(CI_THREADS) place
 
-# Hold the placed partition to its constraints, supplies and floorplan targets
+# Hold the placed partition to its constraints, supplies and floorplan targets, and sweep
+# a register reset across a reg_clk edge on the bridge's netlist
 # Each check also runs once on a damaged input, where it must fail.
 ci-checks:
 	@mkdir -p $(CI_OUT)
@@ -42,6 +43,8 @@ ci-checks:
 	else grep "^FAIL" $(CI_OUT)/bad_chains.log; echo "ci: check_floorplan failed on the damaged chains, as it must"; fi
 	$(MAKE) ir-sum-bad
 	$(MAKE) antenna-strict-bad
+	$(MAKE) reset-sweep
+	$(MAKE) reset-sweep-bad
 
 # Hold each level's constraints to the specification before routing, the top's with
 # views of the placed partition, since CI does not route

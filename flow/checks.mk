@@ -7,7 +7,8 @@ FLAT_LEG_OUT ?= build/signoff/mythen_leg
 FLAT_TOP_OUT ?= build/signoff/mythen_ec
 FLAT_JOBS ?= 2
 
-.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad rebudget mtbf
+.PHONY: flat-timing flat-timing-placed flat-timing-bad ir-sum ir-sum-bad antenna-strict antenna-strict-bad rebudget mtbf \
+  reset-sweep reset-sweep-bad
 
 # Time both levels flat from the sign-off runs' netlists and extracted parasitics
 flat-timing:
@@ -109,3 +110,38 @@ antenna-strict-bad:
 # The resolution times are the sign-off slacks listed in scripts/mtbf/synchronizers.csv.
 mtbf:
 	python3 scripts/mtbf/mtbf.py --out build/mtbf
+
+# Sweep a register reset across a reg_clk edge on the bridge's netlist with cell delays
+# A request held through the reset must not pass, and a new one raised after it must,
+# at every offset from -3 to +1 ns in 5 ps steps, at the slow and the fast corner.
+RESET_SWEEP_OUT := build/reset_sweep
+RESET_SWEEP_JOBS ?= 4
+RESET_SWEEP := python3 scripts/reset_sweep/reset_sweep.py --jobs $(RESET_SWEEP_JOBS)
+RESET_RACE := $(RESET_SWEEP_OUT)/race
+
+reset-sweep:
+	$(RESET_SWEEP) --bridge rtl/ec_reg_bridge.sv --out $(RESET_SWEEP_OUT)/present
+
+# Sweep the bridge of b182e01, where reset_held and armed both sample the asserted rst_n
+# Requests must pass at both corners, and nothing else may fail.
+reset-sweep-bad:
+	@mkdir -p $(RESET_RACE)
+	@patch -s -F 0 -r - -o - rtl/ec_reg_bridge.sv tests/cases/reg_bridge_reset_race.patch > $(RESET_RACE)/ec_reg_bridge.sv || \
+	  { echo "reset-sweep-bad: tests/cases/reg_bridge_reset_race.patch no longer applies to rtl/ec_reg_bridge.sv"; exit 1; }
+	@grep -q "reset_held <= !rst_n;" $(RESET_RACE)/ec_reg_bridge.sv || \
+	  { echo "reset-sweep-bad: the patched bridge has no reset_held register"; exit 1; }
+	@echo "reset-sweep-bad: sweeping the bridge of b182e01, which must fail, log in $(RESET_RACE).log"
+	@{ $(RESET_SWEEP) --bridge $(RESET_RACE)/ec_reg_bridge.sv --out $(RESET_RACE); echo $$? > $(RESET_RACE).status; } | \
+	  tee $(RESET_RACE).log
+	@if [ "$$(cat $(RESET_RACE).status)" = 0 ]; then echo "reset-sweep-bad: the sweep passed the bridge of b182e01"; exit 1; fi
+	@for corner in slow fast; do \
+	  grep -q "^FAIL  $$corner held: requests passed at" $(RESET_RACE).log || \
+	    { echo "reset-sweep-bad: no request passed at the $$corner corner"; exit 1; }; \
+	  for check in runs coverage control; do \
+	    grep -q "^PASS  $$corner $$check:" $(RESET_RACE).log || \
+	      { echo "reset-sweep-bad: the $$corner $$check check failed as well, see $(RESET_RACE).log"; exit 1; }; \
+	  done; \
+	done
+	@test "$$(grep -c '^FAIL  ' $(RESET_RACE).log)" = 2 || \
+	  { echo "reset-sweep-bad: more failed than the two held sweeps, see $(RESET_RACE).log"; exit 1; }
+	@echo "reset-sweep-bad: the sweep failed on the bridge of b182e01 at both corners, as it must"

@@ -33,7 +33,7 @@ signoff-runs:
 	exit $$status
 
 # The top's own views for chip integration come last, from the routed top
-signoff-scripts: flat-timing ir-sum scan-sim-leg scan-sim-top reset-x-leg reset-x-top top-views
+signoff-scripts: flat-timing ir-sum scan-sim-leg scan-sim-top reset-x-leg reset-x-top reset-sweep top-views
 	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/3_place.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_leg build/mythen_leg/6_final.odb
 	openroad -python -exit scripts/check_floorplan.py -- mythen_ec build/mythen_ec/6_final.odb

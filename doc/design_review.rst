@@ -251,11 +251,11 @@ Faults found in the flow
        first one's release left ``armed`` with its old samples, so a request
        held through it was passed on without ``reg_req`` seen low.
      - high
-     - The fields load only with the register domain out of reset and where
-       ``request_last``, a copy of the request that a reset clears only on a
-       ``reg_clk`` edge, is low, so no edge of a reset loads them (commit
-       614bdf4). The second fault is excluded by the interface rather than
-       mended: ``reg_rst_n`` must stay released across three rising
+     - The fields load only on an edge where ``request_next`` rises against
+       its copy from the edge before (``request_last``), which no reset
+       clears, so an edge of a reset never loads the bus of a request that
+       was already up. The second fault is excluded by the interface rather
+       than mended: ``reg_rst_n`` must stay released across three rising
        ``reg_clk`` edges between resets (Resets table of doc/interface.rst).
      - Run ``reg_reset`` ends with 104 sequences that cut a held read by a
        core reset and assert ``reg_rst_n`` 0 to 3 core cycles after its
@@ -272,17 +272,28 @@ Faults found in the flow
        ``reg_fields`` assume that spacing, and ``reg_answer_close`` and
        ``reg_fields_close`` show the fault without it (runs/mutant_proofs.rst,
        runs/reg_bridge_faults.rst).
-   * - F-5 The first edge of a register reset is decided by two registers
-       that both sample the asynchronously asserted ``rst_n``: ``reset_held``
-       and ``armed``. Where the reset falls so close to a ``reg_clk`` edge
-       that ``reset_held`` takes it and ``armed`` does not, ``armed`` is not
-       cleared for that reset, and a request held through it is passed on
-       after the reset without ``reg_req`` seen low.
+   * - F-5 The first edge of a register reset was decided by two registers
+       that both sampled the asynchronously asserted ``rst_n``:
+       ``reset_held`` and ``armed``. Where the reset fell so close to a
+       ``reg_clk`` edge that ``reset_held`` took it and ``armed`` did not,
+       ``armed`` was not cleared for that reset, and a request held through
+       it was passed on after the reset without ``reg_req`` seen low.
+       ``request_last`` and the field load enable also took ``rst_n`` as
+       data.
      - medium
-     - Not mended. Deciding the first edge from ``reset_held`` alone, one
-       edge later and with that edge's sample of ``reg_req`` kept, would
-       remove the race. The window is the difference between the two
-       registers' input paths from ``rst_n`` and has not been measured.
-     - None. The bench and the formal harness take a reset assertion as seen
-       by every register on the same edge, so neither can show it. Found by
-       reading the RTL.
+     - Only the first stage of the synchronizer ``u_reset_seen_sync``
+       samples ``rst_n`` as data. ``armed`` is cleared on the first edge
+       that finds its output high, requests are held back while it is high,
+       and ``request_last`` and the field load enable follow
+       ``request_next`` alone (commit 71d1956). The first stage is a
+       synchronizer stage for the flow, the floorplan check and the MTBF
+       estimate.
+     - ``make reset-sweep`` simulates the bridge's netlist with the kit's
+       slow and fast cell delays and asserts ``reg_rst_n`` at 801 offsets
+       from 3 ns before to 1 ns after a ``reg_clk`` edge, with a request
+       held through the reset and, as a control, one raised after it. No
+       request passes on the mended bridge. ``make reset-sweep-bad`` runs it
+       on the bridge of commit b182e01, where a request passes at 54 offsets
+       (slow cells) and 24 (fast cells), and must fail. Both run in ``make
+       ci``. The formal harness still takes a reset as seen by every
+       register on the same edge (runs/reg_bridge_faults.rst).

@@ -300,7 +300,7 @@ transparent while ``core_clk`` is low, so that a skew between the top's tree
 and a partition's tree cannot make a bit skip a stage. The partition's eight
 chains are stitched after its global placement, 219 or 220 flip-flops each.
 The top's chains are stitched after the top's global placement, with 283 to
-285 of the top's flip-flops on each of chains 0 to 7 and the 87 ``reg_clk``
+286 of the top's flip-flops on each of chains 0 to 7 and the 93 ``reg_clk``
 flip-flops on chain 8. The 32 lockup latches are placed in the first row of
 the strip above the partitions' ``scan_in`` pins (runs/top_scan.rst). The
 shift simulation of the routed top passes every chain through the latches and

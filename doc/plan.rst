@@ -267,16 +267,36 @@ Register domain
 ``reg_rst_n`` is asserted asynchronously and released through
 ``mythen_reset_sync`` on ``reg_clk``. The request and the acknowledge each
 cross through a two-stage ``mythen_sync``. Address, write data, write enable
-and the core-side read data are held registers without reset. The register
-side loads the fields only on the edge that raises a request, out of reset,
-and they hold until the next request rises. The request register itself is
-cleared at once by a register reset, so the edge that raises a request is
-found against a copy of the request that a reset clears only on an edge
-(``request_last``). The first edge of a reset then still sees a request that
-the reset withdrew, and the later edges see the reset. Only the handshake is
-reset, so an access that reached the core before a reset of either domain is
-carried out with its requester's own fields, and a register reset never lets
-the bus into the fields while the core may still be copying them.
+and the core-side read data are held registers without reset. Only the
+handshake is reset, so an access that reached the core before a reset of
+either domain is carried out with its requester's own fields.
+
+Registers that each take an asynchronously asserted reset as data can take
+its first edge on different ``reg_clk`` edges when it comes close to one, and
+then act on two halves of one decision. In the register side only the first
+stage of a further ``mythen_sync`` (``u_reset_seen_sync``) samples the
+synchronized reset as data. Its output ``reset_seen`` rises on the second or
+third edge of a register reset and falls on the second edge after the
+synchronized release. Every other register sees the reset through its
+asynchronous clear or through ``reset_seen``. The request register is
+cleared at once. A request rises only on an edge where ``request_next``
+rises, and ``request_next`` is held low while ``reset_seen`` is high. The
+fields load where ``request_next`` is high and its copy from the edge before
+(``request_last``) is low, so every edge that raises the request loads them
+from the same sample, and none loads them once ``reset_seen`` has risen.
+
+The fields can still load on the first two or three edges of a register
+reset, if a new request rises there, and the core may then still be copying
+the fields of the access that the reset withdrew. The core takes them no
+later than two core edges after the last edge at which its synchronizer can
+still take the request high, 21.8 ns after the reset at most with the
+crossing bound below.
+A request that rises there must follow a low sample of ``reg_req``. The
+requester lowers ``reg_req`` without an acknowledge only from the reset on,
+and the bus settles within its 8 ns input delay after a ``reg_clk`` edge, so
+such a request rises no sooner than two register cycles less 8 ns after the
+reset, 32 ns at 50 MHz. Its fields therefore reach the core only after the
+core's last copy.
 
 Each new request carries a one-bit tag, which the register side toggles when
 it raises the request and the core returns with its acknowledge. The register
@@ -294,16 +314,18 @@ register access has the same effect when it is repeated, so an access that is
 executed again after a core reset does no harm.
 
 After a register-domain reset the register side passes a request to the core
-only once it has seen ``reg_req`` low. The flag that records this is cleared
-on the first edge of the reset and then collects low samples of ``reg_req``
-while the reset lasts. A request that was low during the reset and rises in
-the first cycle after the release is therefore passed on at once. The first
-edge of a reset is found from the synchronized reset of the previous edge,
-which stays asserted until the third edge after the release. A reset asserted
-again before that edge keeps the samples of the previous one, so a request
-held through it would be passed on. The interface therefore requires
-``reg_rst_n`` to stay released across three rising ``reg_clk`` edges between
-resets.
+only once it has seen ``reg_req`` low. The flag that records this (``armed``)
+is cleared on the first edge that finds ``reset_seen`` high, the third or
+fourth edge of the reset, and then collects low samples of ``reg_req``.
+Requests are held back until ``reset_seen`` falls, so a request that was low
+during the reset and rises in the first cycle after the release is passed on
+the fifth edge after ``reg_rst_n`` rises, or the third in test mode. The
+first stage of ``u_reset_seen_sync`` samples the release first on the third
+edge after ``reg_rst_n`` rises. A reset asserted again before that edge never
+lets ``reset_seen`` fall, so it merges with the previous reset and keeps its
+low samples, and a request held through it would be passed on. The interface
+therefore requires ``reg_rst_n`` to stay released across three rising
+``reg_clk`` edges between resets.
 
 The core changes the returned tag only on the edge that raises its
 acknowledge, but a short acknowledge of an access repeated after a core

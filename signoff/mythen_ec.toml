@@ -99,7 +99,7 @@ scheme = "qualified"
 from = ["held_write", "held_addr", "held_wdata", "request_tag"]
 gated_by = ["u_reg_core.u_request_sync*"]
 modes = ["func"]
-reason = "request fields load only on the reg_clk edge that raises the request, never while the register domain is in reset, and hold until the next request rises, at least one reg_clk period after the previous request fell; a register reset leaves them as they are, and the core copies them once the synchronized request is seen"
+reason = "request fields load, and request_tag toggles, only on the reg_clk edge that raises a request, and both then hold until the next request rises, at least one reg_clk period after the previous request fell; the core copies them once the synchronized request is seen. The fields have no reset and stop loading once the register side's reset synchronizer shows a register reset, and a request that rises on the edges before that reaches the core only after its last copy of the withdrawn access. A register reset clears request_tag at once, possibly while the core copies it, but a tag copied then belongs to the access that the reset withdrew, which the core completes without an acknowledge, and the register side takes an acknowledge only with the tag of a request raised after the reset"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -23,7 +23,9 @@ module ec_reg_bridge (
 );
 
   logic rst_n;
-  logic reset_held;
+  logic reset_seen;
+  logic reset_seen_last;
+  logic reset_start;
   logic armed;
   logic request_next;
   logic request_last;
@@ -40,16 +42,35 @@ module ec_reg_bridge (
     .rst_sync_n(rst_n)
   );
 
-  // Pass a request only after reg_req has been seen low
-  // The flag is cleared on the first edge of a reset and then collects low
-  // samples through the reset, so that a request lowered in reset and raised
-  // in the first cycle after it is passed on.
+  // See the reset through one synchronizer
+  // rst_n falls asynchronously, so only the first stage of this synchronizer
+  // samples it as data. Every other register sees a register reset through its
+  // asynchronous clear or through reset_seen, so no two registers can take the
+  // reset's first edge on different reg_clk edges. rst_n rises on a reg_clk
+  // edge, and reset_seen falls two edges later.
+  mythen_sync u_reset_seen_sync (
+    .clk(reg_clk),
+    .d  (!rst_n),
+    .q  (reset_seen)
+  );
+
   always_ff @(posedge reg_clk) begin
-    reset_held <= !rst_n;
-    armed <= (armed & (rst_n | reset_held)) | !reg_req;
+    reset_seen_last <= reset_seen;
   end
 
-  assign request_next = reg_req & armed;
+  assign reset_start = reset_seen && !reset_seen_last;
+
+  // Pass a request only after reg_req has been seen low
+  // The flag is cleared on the first edge that finds reset_seen high, the third
+  // or fourth edge of a register reset, and then collects low samples of
+  // reg_req. So a request that is lowered in the reset and raised in the first
+  // cycle after it is passed on, and a request held through the reset is not.
+  always_ff @(posedge reg_clk) begin
+    armed <= (armed && !reset_start) || !reg_req;
+  end
+
+  // No request rises while reset_seen is 1
+  assign request_next = reg_req && armed && !reset_seen;
 
   always_ff @(posedge reg_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -59,21 +80,20 @@ module ec_reg_bridge (
     end
   end
 
-  // The request as the last edge left it, cleared on the edges of a reset
-  // A register reset clears request at once, but not this copy, so the
-  // edge after the reset's assertion still sees a request that was up.
+  // The request as the last edge left it
+  // A register reset clears request at once, but not this copy, which falls
+  // on the edges where reset_seen holds request_next low. The first edge that
+  // can raise the request after a reset therefore finds this copy low.
   always_ff @(posedge reg_clk) begin
-    request_last <= request_next & rst_n;
+    request_last <= request_next;
   end
 
   // Hold the fields from the edge that raises the request
-  // They load only on that edge, out of reset, and never on an edge of a
-  // register reset: the first edge of a reset still sees request_last of the
-  // request that the reset withdrew, and the later ones see rst_n low. So a
-  // register reset leaves the fields as they are while the core may still be
-  // copying them. They hold until the next request rises.
+  // They load only where request_next rises, which is the edge that raises
+  // the request whenever rst_n is high, and never while reset_seen is 1. They
+  // hold until the next request rises.
   always_ff @(posedge reg_clk) begin
-    if (rst_n && request_next && !request_last) begin
+    if (request_next && !request_last) begin
       write <= reg_write;
       addr <= reg_addr;
       wdata <= reg_wdata;

@@ -421,9 +421,10 @@ module reg_port_miter (
 
 `ifdef SPACED_RESETS
   // Release reg_rst_n for at least three reg_clk samples between resets
-  // The interface requires this spacing. The register side clears
-  // reset_held on the third sample, and a reset before it keeps the low
-  // samples that armed took in the previous reset.
+  // The interface requires this spacing. The register side's reset
+  // synchronizer (reset_seen) falls on the third sample, and a reset that
+  // reaches it before then merges with the previous one, keeping the low
+  // samples that armed took in it.
   always @* begin
     if (step != 4'd0 && reg_rst_prev && !reg_rst_n) begin
       assume (reg_high == 2'd3);

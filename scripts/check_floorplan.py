@@ -19,8 +19,9 @@ LEG_ORIENTS = ["R0", "R0", "MY", "MY"]
 TOP_LAYER = {"mythen_leg": "Metal5", "mythen_ec": "TopMetal1"}
 PIN_FACING = {"R90": "east", "MXR90": "east", "R270": "west", "MYR90": "west"}
 # Synchronizers in the RTL: the partition's core reset; the top's core reset, register
-# request, acknowledge, acknowledge tag and register-domain reset
-SYNCHRONIZERS = {"mythen_leg": 1, "mythen_ec": 5}
+# request, acknowledge, acknowledge tag, register-domain reset and the register side's
+# view of that reset
+SYNCHRONIZERS = {"mythen_leg": 1, "mythen_ec": 6}
 
 failures = []
 

@@ -102,6 +102,19 @@ dict for {name pins} $after {
   incr touched
 }
 puts "5_2_eco: $touched nets to reroute"
+
+# Keep the routed database where the repair changed nothing
+# Routing and extracting it again moved the top's setup slack by 1 ps (build Z4), which the
+# comparison below would count against a repair that did nothing.
+if {$added == 0 && $resized == 0 && $touched == 0} {
+  file copy -force $output/5_route.odb $output/5_2_eco.odb
+  foreach corner $kit(corners) {
+    file copy -force $output/5_route_$corner.spef $output/5_2_eco_$corner.spef
+  }
+  puts "5_2_eco: nothing to repair, 5_2_eco.odb is a copy of 5_route.odb"
+  puts "5_2_eco: wrote $output/5_2_eco.odb"
+  exit
+}
 global_route -end_incremental -allow_congestion
 
 # Take the clock tree's rules off its nets while routing

@@ -111,6 +111,9 @@ if {$added == 0 && $resized == 0 && $touched == 0} {
   foreach corner $kit(corners) {
     file copy -force $output/5_route_$corner.spef $output/5_2_eco_$corner.spef
   }
+  # Date the copy now, since file copy keeps the routed database's time and make would
+  # otherwise run this stage again on every call
+  file mtime $output/5_2_eco.odb [clock seconds]
   puts "5_2_eco: nothing to repair, 5_2_eco.odb is a copy of 5_route.odb"
   puts "5_2_eco: wrote $output/5_2_eco.odb"
   exit

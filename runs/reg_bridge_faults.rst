@@ -231,3 +231,97 @@ Not checked
   writes on the bus.
 * A reset that falls within the setup and hold window of a ``reg_clk`` edge
   is not modelled by the bench (F-5 in doc/design_review.rst).
+
+Register reset close to a reg_clk edge
+======================================
+
+In the bridge of commit b182e01, ``reset_held <= !rst_n`` and ``armed <=
+(armed & (rst_n | reset_held)) | !reg_req`` both took the asynchronously
+asserted ``rst_n`` as data, and the first edge of a reset was decided from
+both. Where ``reset_held`` took the assertion on an edge and ``armed`` did
+not, ``armed`` was never cleared for that reset, and a request held through it
+was passed on after the release and acknowledged. The window lies where the
+two registers' input paths from ``rst_n`` differ (one inverter against an
+``o21ai`` and a ``nand2``), so zero-delay simulation and the formal harness,
+which take a reset as seen by every register on one edge, never showed it.
+``request_last`` and the field load enable also took ``rst_n`` as data.
+
+Commit 71d1956 lets only the first stage of a further ``mythen_sync``
+(``u_reset_seen_sync``) sample ``rst_n``. ``armed`` is cleared on the first
+edge that finds its output ``reset_seen`` high, ``request_next`` is held low
+while ``reset_seen`` is high, and ``request_last`` and the field load enable
+follow ``request_next`` alone. The first stage is named ``stage1`` like every
+other synchronizer's, so the flow keeps its output net bare, the floorplan
+check requires it to be followed by its second stage in chain 8 and joined to
+it by a bare net (six synchronizers in the top, up from five), and the MTBF
+estimate lists it.
+Requests now pass on the fifth ``reg_clk`` edge after ``reg_rst_n`` rises at
+the earliest, the third in test mode, two edges later than before. The
+interface's Resets section gives both, and the bench's ``test_mode`` run
+times them.
+
+Sweep with cell delays
+----------------------
+
+``make reset-sweep`` synthesizes the bridge with its synchronizers alone to
+the kit's slow (1.08 V, 125 C) and fast (1.32 V, -40 C) cells, writes their
+delays with OpenSTA to SDF (clear arcs included, no wire delays) and runs it in
+Icarus at 50 MHz with ``test_mode`` at 0. ``reg_req`` is raised at 212 ns and
+held, ``reg_rst_n`` is asserted at 801 offsets from 3 ns before to 1 ns after
+the edge at 310 ns and released at 413 ns, and a simple core model answers
+each request. A request that rises again after the assertion, or any
+``reg_ack``, fails the offset. A control case lowers ``reg_req`` in the reset
+and raises another access after it, which must rise once with its own fields
+and be acknowledged. ``make reset-sweep-bad`` applies
+``tests/cases/reg_bridge_reset_race.patch`` (the bridge of b182e01) to a copy.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bridge
+     - Slow cells
+     - Fast cells
+   * - b182e01
+     - request passed at -1.710 to -1.445 ns (54 offsets)
+     - request passed at -0.740 to -0.625 ns (24 offsets)
+   * - 71d1956
+     - none of 801
+     - none of 801
+
+The control passed at every offset on both bridges, and ``rst_n`` fell on
+both sides of the edge in every sweep (1.69 ns before to 2.31 ns after, slow
+cells, mended bridge). Both targets take 35 s on four processes and run in
+``make ci``.
+
+Bench and formal checks
+-----------------------
+
+The bench's ``test_mode`` run times the first read after a register reset
+against a plain read (6 edges). It took 10 edges in functional mode and 8 in
+test mode, as the interface gives, and ``reset_at_limit`` now requires the
+write that the second reset withdraws before the fifth edge to be dropped.
+``signoff run signoff/mythen_ec.toml --only design,bench`` passed 16 of 16
+bench items. Before the bench change only ``test_mode`` failed, with::
+
+    reg_ack 8 edges after a request raised as reg_rst_n rose in test mode, 6 at most without a reset
+
+``python3 formal/mutants/run_proofs.py`` ran the register port's fourteen
+checks on the mended bridge (results in runs/mutant_proofs.rst). Every check
+gave its expected result except ``reg_answer_modes``, which the harness's own
+30-minute limit stopped, and the two loose-clock checks, whose clocks lie
+outside the specification. The harness drives a reset at any step between
+clock edges. With one register sampling the assertion, either outcome of that
+sample, metastable or not, is the one of a reset asserted just before or just
+after the edge, so the harness now covers the case of F-5.
+
+Not checked
+-----------
+
+* The sweep has no wire delays, an ideal clock and no setup or hold checks,
+  so a flip-flop sampling inside its window takes a clean 0 or 1. It covers
+  one sequence, a read held through a reset of five or six edges at
+  50 MHz, in functional mode only.
+* The argument that fields loaded on the first edges of a reset reach the
+  core after its last copy of the withdrawn access rests on the 8 ns input
+  delay of ``reg_req`` and the 7.27 ns crossing bound. No simulation checks
+  it.

@@ -307,10 +307,10 @@ bench items. Before the bench change only ``test_mode`` failed, with::
 
 ``python3 formal/mutants/run_proofs.py`` ran the register port's fourteen
 checks on the mended bridge (results in runs/mutant_proofs.rst). Every check
-gave its expected result except ``reg_answer_modes``, which the harness's own
-30-minute limit stopped, and the two loose-clock checks, whose clocks lie
-outside the specification. The harness drives a reset at any step between
-clock edges. With one register sampling the assertion, either outcome of that
+gave its expected result except the two loose-clock checks, whose clocks lie
+outside the specification. ``reg_answer_modes`` needed 2746 s, more than the
+30 minutes that ``reg_port.sby`` allowed, which is now two hours. The harness
+drives a reset at any step between clock edges. With one register sampling the assertion, either outcome of that
 sample, metastable or not, is the one of a reset asserted just before or just
 after the edge, so the harness now covers the case of F-5.
 

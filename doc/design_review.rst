@@ -295,5 +295,9 @@ Faults found in the flow
        request passes on the mended bridge. ``make reset-sweep-bad`` runs it
        on the bridge of commit b182e01, where a request passes at 54 offsets
        (slow cells) and 24 (fast cells), and must fail. Both run in ``make
-       ci``. The formal harness still takes a reset as seen by every
-       register on the same edge (runs/reg_bridge_faults.rst).
+       ci``. The formal register port checks let every register see a reset
+       on one edge, which now covers the case, since one register samples
+       it. On the mended bridge they give their expected results, with
+       ``reg_answer_modes`` and ``reg_fields`` proved where resets are spaced
+       as the interface requires (runs/reg_bridge_faults.rst,
+       runs/mutant_proofs.rst).

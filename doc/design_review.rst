@@ -9,8 +9,8 @@ tests it. Where no run tests a row, the row says so.
 
 The testbench is ``tb/mythen_tb.sv``, and a run is named by its ``+test=NAME``
 argument. ``designs/mythen_ec.json`` lists twelve runs (``min_resets`` with
-two seeds). In build Z3, a ``make signoff`` at commit a948d70
-(runs/signoff10.rst), the sign-off run of each level passed its ``bench``
+two seeds). In build Z4, a ``make signoff`` at commit 26c2bf1
+(runs/signoff11.rst), the sign-off run of each level passed its ``bench``
 check, which runs them on the RTL at 12 lanes, and its ``gatesim`` check,
 which runs the bench on the synthesized and the routed netlists. ``make
 bench-lanes16`` runs the same runs at 16 lanes within ``make ci``.

@@ -359,6 +359,15 @@ run did not reach that figure.
      - 41 (leg), 2 (top)
      - 0
      - 317,629 (leg), 300,639 (top)
+   * - ``signoff11.rst``, build Z4, register bridge with one register sampling the asserted reset, ECO stage that keeps an unchanged routed database
+     - 71d1956 (top layout), 26c2bf1 (ECO, final and ``make signoff``)
+     - ``make signoff`` passed: SIGNOFF PASS at both levels and every project check
+     - +0.251 (leg), +0.322 (top), extracted
+     - 0
+     - +0.038 (leg), +0.068 (top)
+     - 41 (leg), 2 (top)
+     - 0
+     - 317,629 (leg), 301,383 (top)
 
 Other records: ``reset_offset.rst`` (RTL bench of a partition released a
 cycle apart from the top), ``lanes.rst`` (lane count from the first synthesis),
@@ -367,7 +376,7 @@ strict antenna deck on both levels' GDS) and ``eco.rst`` (the timing ECO on
 the routed databases). ``route3.rst`` records the two clean builds A and B,
 ``route4.rst`` builds C to E2, ``route5.rst`` builds F, G and R, ``signoff6.rst`` builds S, R2 and T and the
 top route's slow patch, ``signoff7.rst`` build U with bare synchronizer nets,
-``signoff8.rst`` builds W and Y, ``signoff9.rst`` builds Z and Z2, ``signoff10.rst`` build Z3,
+``signoff8.rst`` builds W and Y, ``signoff9.rst`` builds Z and Z2, ``signoff10.rst`` build Z3, ``signoff11.rst`` build Z4,
 ``synchronizer.rst`` the synchronizers' MTBF, ``mutant_proofs.rst`` the
 formal checks of the mutant survivors, ``stale_ack.rst`` fault F-3 and its
 fix, ``reg_bridge_faults.rst`` the bench checks for the register-bridge

@@ -565,3 +565,22 @@ partition's SRAM select, the stuck clear of ``ack_low`` and ``pass_step``,
 numbered 3, 24, 99 and 102 in this draw), and the top catches 28 of 30 and
 18 of 20 control mutants, against 28 of 30 and 17 of 20 with the bench of
 9418bd2.
+
+Survivors at the bridge of 71d1956
+----------------------------------
+
+The bridge of commit 71d1956 adds the synchronizer ``u_reset_seen_sync``,
+``reset_seen_last`` and the gating of ``request_next``, and drops
+``reset_held`` and the ``rst_n`` terms of ``request_last`` and the field
+load. The top's sign-off run of build Z4 (``make signoff`` at commit
+26c2bf1, runs/signoff11.rst) drew no survivor in that logic. Its survivors
+are those of build Z3, renumbered in this draw::
+
+    note: survivor 3 (all): rtl/ec_sign_store.sv:44: u_signs.tag[46] inverted (Yosys's $dff, pin Q, bit 1 of 3)
+    note: survivor 24 (all): rtl/mythen_leg.sv:166: 'access_pair[PAIR_BITS-1:1] == s' stuck at 1 in 'access_grant & (access_pair[PAIR_BITS-1:1] == s)', in the logic of u_leg2.gen_sram[1].selected
+    note: survivor 96 (control): rtl/ec_reg_bridge.sv:147: 'request_next && !request' stuck at 0, in the logic of u_reg_bridge.ack_low
+    note: survivor 99 (control): rtl/leg_sequencer.sv:76: 'read_issue & start' inverted as the condition of 'if (read_issue & start) begin', in the logic of u_leg0.u_sequencer.pass_step
+
+Each has its written argument and formal check above and in
+runs/mutant_proofs.rst, where the ``ack_low`` copy was taken again from the
+new bridge.

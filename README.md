@@ -12,7 +12,7 @@ with the east pair mirrored.
 
 ![Routed top level](doc/layout_top.png)
 
-The picture is the routed top level of build Z3 in runs/signoff10.rst,
+The picture is the routed top level of build Z4 in runs/signoff11.rst,
 drawn from build/mythen_ec/6_final.odb by `flow/lib/image.tcl` (the recipe
 of `make top-image-final`). It shows the strip along the north edge and the
 four partitions below it, the east pair mirrored. doc/layout_leg.png is the
@@ -26,27 +26,36 @@ port budgets.
 
 ## Status
 
-Build Z3 of runs/signoff10.rst gives **SIGNOFF PASS** for the partition
+Build Z4 of runs/signoff11.rst gives **SIGNOFF PASS** for the partition
 `mythen_leg` (28 checks) and the top `mythen_ec` (30 checks, DRC with the
-kit's extra rules included), and signoff/pending is empty. Its layout was
-made by `make signoff-build` at commit 614bdf4 from an empty build folder.
-`make signoff` at commit a948d70, which changes only the bench, the formal
-checks and the documents, found every flow stage of a copy of that layout
-up to date and ran both sign-off runs and the project's own checks, and
-passed as a whole: flat timing in all four contexts, the IR sum, the scan
-and reset simulations of both levels, the top's views, the floorplan checks
-of both levels and the strict antenna deck on both GDS files.
+kit's extra rules included), and signoff/pending is empty. Its top was laid
+out by `make signoff-build` at commit 71d1956 on copies of build Z3's
+folders, where every partition stage found its inputs unchanged, and its ECO,
+final and GDS stages at commit 26c2bf1. `make signoff` at commit 26c2bf1, on
+a copy of that layout, ran no stage but the top's ECO, which copied the same
+routed database, ran both sign-off runs and the project's own checks, and
+passed as a whole: flat timing in all four contexts, the IR sum, the scan and
+reset simulations of both levels, the register reset sweep, the top's views,
+the floorplan checks of both levels and the strict antenna deck on both GDS
+files. The layout needs no ECO script or metal change outside the flow's own
+ECO stage, so the tree holds none.
 
 The register port meets its outcome table after resets of either domain.
-The held request fields load only on the `reg_clk` edge that raises a
-request, out of reset, so no register reset lets the bus into them. Once
-released, `reg_rst_n` must stay high across three rising `reg_clk` edges
-before it is asserted again (doc/interface.rst, Resets). The bench holds to
-that and the formal checks assume it. The bench runs `stale_ack` and
-`reg_reset` cover the outcomes after core and register resets
-(runs/reg_bridge_faults.rst), and the formal checks of the register port
-give their expected results except two with clocks outside the
-specification (runs/mutant_proofs.rst).
+Only one register of the register side, the first stage of the synchronizer
+`u_reset_seen_sync`, samples an asserted register reset, so no two registers
+can take a reset's first edge on different `reg_clk` edges. A request after a
+register reset is passed to the core on the fifth `reg_clk` edge after
+`reg_rst_n` rises at the earliest, the third in test mode. Once released,
+`reg_rst_n` must stay high across three rising `reg_clk` edges before it is
+asserted again (doc/interface.rst, Resets). The bench holds to that and the
+formal checks assume it. The bench runs `stale_ack`, `reg_reset` and
+`test_mode` cover the outcomes and timing after core and register resets
+(runs/reg_bridge_faults.rst). `make reset-sweep` simulates the bridge's
+netlist with the kit's slow and fast cell delays and a register reset at 801
+offsets around a `reg_clk` edge, and no request held through the reset is
+passed on. The formal checks of the register port give their expected
+results except two with clocks outside the specification
+(runs/mutant_proofs.rst).
 
 Two clean builds of one commit gave the same databases byte for byte on one
 machine (builds F and G, runs/repeat.rst). Builds on different machines can
@@ -69,35 +78,35 @@ finding or a failing test.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z3 |
+| Throughput | 16 cycles per sample | 16 | bench in both sign-off runs of build Z4 |
 | Strobe to cleaned sample | 32 cycles | 28 | same |
-| Cells, four partitions and top | about 88,000 | 88,814 synthesized (4 x 19,104 + 12,398) | both sign-off runs of build Z3 |
-| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z3; survivors in runs/mutants.rst and runs/signoff10.rst |
+| Cells, four partitions and top | about 88,000 | 88,801 synthesized (4 x 19,104 + 12,385) | both sign-off runs of build Z4 |
+| Mutants, all modules | 26 of 30 | 28 of 30 (29 of 30 in the partition's run) | both sign-off runs of build Z4; survivors in runs/mutants.rst and runs/signoff11.rst |
 | Mutants, control | 14 of 20 | 18 of 20 (20 of 20 in the partition's run) | same |
 | Line and branch coverage | 90% | 100% lines, 100% branches | same |
 | Register access time | 16 `reg_clk` cycles, 24 for a freeze of an adapting leg | 12 and 16 at most | every bench run, runs/reg_bridge_faults.rst |
-| Partition setup, slow corner, extracted | slack 0 | +0.251 ns | partition sign-off run, build Z3 |
+| Partition setup, slow corner, extracted | slack 0 | +0.251 ns | partition sign-off run, build Z4 |
 | Partition hold, fast corner, extracted | slack 0 | +0.055 ns func, +0.038 ns shift | same |
 | Partition clock slew, typical corner | 150 ps | 104 ps worst | same |
 | Partition DRC and LVS | no marker | 0 markers, LVS clean | same |
 | Partition power, typical corner, workload | - | 20.89 mW | same |
-| Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z3 |
+| Partition utilization, placed / global route | 53% | 54.0% / 58.5% | stage logs of build Z3, whose partition build Z4 reuses |
 | Partition global-route overflow | 0 | 41 cells, over the SRAM pair | same |
-| Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z3's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z3 (runs/signoff10.rst) |
-| Top setup, slow corner, extracted | slack 0 | +0.291 ns | top sign-off run, build Z3 |
-| Top hold, fast corner, extracted | slack 0 | +0.034 ns func, +0.034 ns shift | same |
+| Partition rebudget from flat timing | exactly one, each port's budget before and after with its worst context | one, from the first budget by flat timing of build Z, every port and `core_rst_n` in shift mode included; build Z4's top uses less than every budget | runs/rebudget.rst, `make rebudget` on build Z4 (runs/signoff11.rst) |
+| Top setup, slow corner, extracted | slack 0 | +0.322 ns | top sign-off run, build Z4 |
+| Top hold, fast corner, extracted | slack 0 | +0.092 ns func, +0.068 ns shift (a removal check) | same |
 | Top slew, capacitance, fanout | the kit's and the SDC's limits | met | same |
 | Top routing and LVS | no short | 0 router violations, LVS clean | same |
-| Top power, typical corner, workload | - | 96.95 mW | same |
+| Top power, typical corner, workload | - | 97.04 mW | same |
 | Top DRC | no marker | 0 markers | same |
-| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z3 |
-| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.156 ns (func, slow), hold +0.034 ns (fast) | `make flat-timing`, build Z3 |
-| Static IR drop, sum of both levels | 3% | 0.058% (partition) + 0.933% (top) = 0.991% on VDD, 0.328% on VSS | `make ir-sum`, build Z3 |
-| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z3 |
-| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z3 |
-| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z3 |
-| Synchronizer MTBF, slow corner | 1e4 years each | 1.60e13 years lowest (the request synchronizer) | `make mtbf` on build Z3's slacks, runs/signoff10.rst |
-| Register port after core and register resets (F-3, F-4, R2-5) | no `reg_ack` for another request, no access with fields that no request carried | no failure in 206 sequences after core resets (`stale_ack`), 28 withdrawn writes, 104 register resets just after a core reset and 12 at the shortest reset spacing (`reg_reset`); formal answer and field checks proved with resets spaced as the interface requires | bench in both sign-off runs of build Z3, runs/reg_bridge_faults.rst, runs/mutant_proofs.rst |
+| Strict antenna deck, both levels' GDS | ratio 200 | no marker at either level | `make antenna-strict`, build Z4 |
+| Flat timing, four contexts, 3 corners, 2 modes | slack 0 | setup +0.251 ns (func, slow), hold +0.060 ns (fast) | `make flat-timing`, build Z4 |
+| Static IR drop, sum of both levels | 3% | 0.058% (partition) + 1.002% (top) = 1.060% on VDD, 0.308% on VSS | `make ir-sum`, build Z4 |
+| Scan shift, every chain | no wrong bit | 8 partition chains and 9 top chains pass | `make scan-sim-leg scan-sim-top`, build Z4 |
+| Four-state reset, control outputs | none unknown | all known at both levels | `make reset-x-leg reset-x-top`, build Z4 |
+| Floorplan check, both levels | chains, channels, mirroring, bare synchronizer nets | pass | `scripts/check_floorplan.py` on both levels of build Z4 |
+| Synchronizer MTBF, slow corner | 1e4 years each | 1.54e13 years lowest (the request synchronizer), seven synchronizers | `make mtbf` on build Z4's slacks, runs/signoff11.rst |
+| Register port after core and register resets (F-3, F-4, F-5, R2-5) | no `reg_ack` for another request, no access with fields that no request carried | no failure in 206 sequences after core resets (`stale_ack`), 28 withdrawn writes, 104 register resets just after a core reset and 12 at the shortest reset spacing (`reg_reset`); formal answer and field checks proved with resets spaced as the interface requires; no request passed at 801 reset offsets around a `reg_clk` edge with slow and with fast cell delays (`make reset-sweep`) | bench in both sign-off runs of build Z4, runs/reg_bridge_faults.rst, runs/mutant_proofs.rst |
 | Partition released a cycle after the top (R2-4) | outputs unchanged | equal on every cycle, each partition in turn | runs/reset_offset.rst |
 | Channels between partitions | 30 um | 26.88 um | `flow/mythen_ec/setup.tcl`, doc/plan.rst |
 | Die aspect | about 2.5:1 | 2.50:1 (3192.00 x 1277.64 um) | runs/place12.rst |
@@ -105,37 +114,42 @@ finding or a failing test.
 ## Open items
 
 - A register reset asserted again before the third rising `reg_clk` edge
-  after the previous one's release keeps the low samples of `reg_req` that
-  the register side took in that reset, so a request held through it is
-  passed on. The RTL is not changed for this: the interface requires the
-  spacing (doc/interface.rst, Resets), and the bench fails any closer reset.
-- The first edge of a register reset is decided by two registers that both
-  sample the asynchronously asserted `rst_n`. A reset that falls so close
-  to a `reg_clk` edge that one takes it and the other does not leaves a
-  request held through it to be passed on (F-5 in doc/design_review.rst).
-  The window has not been measured, and neither the bench nor the formal
-  harness models it.
+  after the previous one's release reaches the register side's reset
+  synchronizer before it has seen the release, so it merges with the
+  previous reset, keeps the low samples of `reg_req` taken in it, and a
+  request held through it is passed on. The RTL is not changed for this: the
+  interface requires the spacing (doc/interface.rst, Resets), and the bench
+  fails any closer reset.
+- `make reset-sweep` has no wire delays, an ideal clock and no setup or hold
+  checks, so a flip-flop sampling inside its window takes a clean 0 or 1. It
+  sweeps one sequence, a read held through a reset at 50 MHz, in functional
+  mode only.
 - The held request fields cross on the argument that the next request rises
   at least one `reg_clk` period after the previous one fell. Right after a
   core reset, the core can copy the fields on the first edge at which it
   sees a request that is already falling. Within the 7.27 ns bound on paths
   between the clocks that copy could meet the fields of a request raised one
-  cycle later. In build Z3 the request's first stage has 6.358 ns of slack,
+  cycle later. In build Z4 the request's first stage has 6.354 ns of slack,
   so its crossing takes about 0.9 ns, which leaves 4.5 ns, but no check
-  holds the layout to that.
-- The partition's fast-corner hold in shift mode is +0.038 ns in build Z3.
+  holds the layout to that. The fields can also load on the first two or
+  three edges of a register reset, before `reset_seen` rises. That they reach
+  the core only after its last copy of the withdrawn access rests on the
+  8 ns input delay of `reg_req` and the same bound (doc/plan.rst, Register
+  domain), and no simulation checks it.
+- The partition's fast-corner hold in shift mode is +0.038 ns in build Z4.
   The ECO stage times the functional constraints, so the scan paths keep
   their margin from global route.
-- The top's fast-corner hold is +0.034 ns in build Z3, on the path from
-  the first to the second stage of the top's core reset synchronizer
-  (`u_reset_sync.stage1` to `g_leg[0].u_control.rst_n`, its data and scan
-  inputs). The ECO stage leaves it, because synchronizer stage nets are
-  kept free of repair cells, and it does not repair paths that only shift
-  mode times either.
-- The `echo_est` -min budget is -0.01 ns, which build Z3 meets (`make
-  rebudget`), but builds R and S needed -0.039 ns at `u_leg3`. A later top
+- The top's fast-corner slack in shift mode is +0.068 ns in build Z4, the
+  removal check of the register reset synchronizer's clear against
+  `reg_rst_n`, which only shift mode times. The ECO stage does not repair
+  paths that only shift mode times, nor a synchronizer's stage net, whose
+  worst hold (the top's core reset synchronizer into `g_leg[0].u_control`)
+  is +0.175 ns in build Z4 and was +0.034 ns in build Z3.
+- The `echo_est` -min budget is -0.01 ns, which build Z4 meets with a top
+  share of +0.029 ns (`make rebudget`), but builds R and S needed -0.039 ns
+  at `u_leg3`. A later top
   placement can miss it while flat timing passes (runs/rebudget.rst).
-- The top's route stage took 27 minutes in build Z3, against 2 hours 10
+- The top's route stage took 25 minutes in build Z4, against 2 hours 10
   minutes in builds R and S, where the detailed router's violations lay in
   one patch of about 20 by 30 um above `u_leg1`'s north edge. Its cause was
   not found, so another placement may form it again (runs/signoff6.rst).
@@ -153,7 +167,8 @@ finding or a failing test.
   partition checks (`leg_select`, `leg_enable`, `seq_step`) were undecided
   at their 30-minute limit on the bridge of commit 40146c4 and proved with a
   2-hour limit in a scratch copy, and were not run again since, as no
-  partition file changed. Every proof rests on its harness's assumptions
+  partition file changed. The register port checks, now with a 2-hour limit,
+  last ran on the bridge of commit 71d1956. Every proof rests on its harness's assumptions
   about the neighbouring level, and the register port's on a crossing model
   that bounds every path between the clocks by one core period.
 - The partition bench that catches the partition's pass-phase mutant is an
@@ -183,23 +198,25 @@ tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the bench at 16 lanes, the partition through placement, the placed-design and
 floorplan checks (each once more on a damaged input, where it must fail), the
 IR sum on made-up figures that must fail, the strict antenna check on two
-drawn gates that must fail and one that must pass, and `signoff run --early`
-on both levels. It passed in about 7 minutes on 15 cores, beside two
-sign-off runs, in a fresh clone at commit a948d70, and again alone at
-commit 5bea066, with an empty HOME.
+drawn gates that must fail and one that must pass, the register reset sweep
+on the bridge and on the earlier bridge that it must fail, and `signoff run
+--early` on both levels. It passed in about 9 minutes on 15 cores, beside a
+sign-off run, in a fresh clone at commit b56d317 with an empty HOME.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
-timing, the IR sum, the scan and reset simulations of both levels, the top's
-views, the floorplan check on both routed databases and the strict antenna
-check of both GDS files, and fails if any of them fails. Commit
+timing, the IR sum, the scan and reset simulations of both levels, the
+register reset sweep, the top's views, the floorplan check on both routed
+databases and the strict antenna check of both GDS files, and fails if any
+of them fails. Commit
 `runs/signoff.csv` after it, since the runs rewrite it (set
 `SIGNOFF_RECORD=` to compare against the committed figures instead). In
 build Z3 of runs/signoff10.rst, on seven threads beside formal runs and
-another sign-off run, the partition took 23 minutes to its views, the top
-37 to GDS (27 in its route stage), the partition's sign-off run 15, and the
-top's 2 hours 9 minutes, most of it in one single-threaded rule set of the
-kit's DRC deck on the flat assembled GDS (`extra4.drc`). The top's route stage
+another sign-off run, the partition took 23 minutes to its views and the top
+37 to GDS (27 in its route stage). In build Z4 of runs/signoff11.rst the
+partition's sign-off run took 13 minutes and the top's 2 hours 12 minutes,
+most of it in one single-threaded rule set of the kit's DRC deck on the flat
+assembled GDS (`extra4.drc`). The top's route stage
 took 2 hours 10 minutes in builds R and S (see the open items).
 
 | Command | Result |
@@ -211,10 +228,11 @@ took 2 hours 10 minutes in builds R and S (see the open items).
 | `make flat-timing` | flat timing of both levels in all four contexts, from the sign-off runs |
 | `make ir-sum` | the two levels' static IR drops added, against 3% |
 | `make scan-sim-leg scan-sim-top reset-x-leg reset-x-top` | scan shift and four-state reset simulations of the routed netlists |
+| `make reset-sweep reset-sweep-bad` | the register bridge's netlist with slow and fast cell delays and `reg_rst_n` asserted at 801 offsets around a `reg_clk` edge, and the same on the bridge of commit b182e01 as a patch, where it must fail (runs/reg_bridge_faults.rst) |
 | `make BLOCK=mythen_leg congestion` | global-route probe and report of the placed partition |
 | `make antenna-strict` | the strict antenna deck on the top's GDS (`ANTENNA_BLOCK=mythen_leg` for the partition's) |
 | `make antenna-strict-bad` | the same check on drawn gates, where it must fail |
-| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels' are) |
+| `make BLOCK=mythen_leg eco` | hold and setup ECO on the routed partition, from the `rc` stage's parasitics; the final stage and the GDS read its result where `final(source)` in the level's setup is `5_2_eco` (both levels' are); where the repair changes nothing the stage copies the routed database |
 | `make mtbf` | ngspice characterization of the synchronizer cell and each synchronizer's MTBF against 1e4 years (runs/synchronizer.rst), on the slacks in `scripts/mtbf/synchronizers.csv`, which `SYNC_RUN=build/signoff/LEVEL openroad -no_init -exit scripts/mtbf/sync_slack.tcl` reads from a sign-off run |
 | `python3 formal/mutants/run_proofs.py` | formal checks of the mutant survivors and the register port, about an hour on four processes beside a build; exits 1 unless every check gives its expected result, which the two register port checks with loose clocks and, at the default 30-minute limit, the three partition checks do not (runs/mutant_proofs.rst and the open items) |
 | `make top-image-final` | the picture above |

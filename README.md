@@ -201,7 +201,8 @@ IR sum on made-up figures that must fail, the strict antenna check on two
 drawn gates that must fail and one that must pass, the register reset sweep
 on the bridge and on the earlier bridge that it must fail, and `signoff run
 --early` on both levels. It passed in about 9 minutes on 15 cores, beside a
-sign-off run, in a fresh clone at commit b56d317 with an empty HOME.
+sign-off run, in a fresh clone at commit b56d317 with an empty HOME, and
+again alone at commit bf03bec.
 
 `make signoff` is the full build and sign-off: it takes both levels from a
 clean checkout to GDS, runs `signoff run --record` at both levels, then flat
